@@ -22,16 +22,25 @@ set group3_outside [at_mean_arrival scan_clk3]
 # Every port has the 2 ns scan budget here, against the group that registers it.
 
 # Request, reorder and memory ports, group 0
-set_input_delay {*}$group0_outside -max 2000 [get_ports {tex_req_valid tex_req_data* mem_req_ready mem_rsp_* rst_n}]
-set_input_delay {*}$group0_outside -min 0 [get_ports {tex_req_valid tex_req_data* mem_req_ready mem_rsp_* rst_n}]
+set_input_delay {*}$group0_outside -max 2000 [get_ports {tex_req_valid tex_req_data* mem_req_ready mem_rsp_*}]
+set_input_delay {*}$group0_outside -min 0 [get_ports {tex_req_valid tex_req_data* mem_req_ready mem_rsp_*}]
 set_output_delay {*}$group0_outside -max 2000 [get_ports {tex_req_ready mem_req_valid mem_req_addr* mem_req_id*}]
 set_output_delay {*}$group0_outside -min 0 [get_ports {tex_req_ready mem_req_valid mem_req_addr* mem_req_id*}]
 
 # Output and ring ports, group 3
-set_input_delay {*}$group3_outside -max 2000 [get_ports {smp_ready ring_in_* ring_rst_n}]
-set_input_delay {*}$group3_outside -min 0 [get_ports {smp_ready ring_in_* ring_rst_n}]
+set_input_delay {*}$group3_outside -max 2000 [get_ports {smp_ready ring_in_*}]
+set_input_delay {*}$group3_outside -min 0 [get_ports {smp_ready ring_in_*}]
 set_output_delay {*}$group3_outside -max 2000 [get_ports {smp_valid smp_data* ring_out_*}]
 set_output_delay {*}$group3_outside -min 0 [get_ports {smp_valid smp_data* ring_out_*}]
+
+# Resets
+# The tester drives both resets into the same two-flop synchronizers as in func, group 0 for rst_n and group 3 for
+# ring_rst_n. The input delays only give the synchronizer inputs a clock; as in func, the wire to the first stage is
+# bounded and the hold check is dropped, since the edge is asynchronous to the scan clocks.
+set_input_delay {*}$group0_outside 0 [get_ports rst_n]
+set_input_delay {*}$group3_outside 0 [get_ports ring_rst_n]
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # Chains enter group 3 and leave group 0
 set_input_delay {*}$group3_outside -max 2000 [get_ports scan_in*]

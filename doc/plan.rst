@@ -235,8 +235,11 @@ selects ``clk`` when ``test_mode`` is 0 and ``scan_clk<g>`` when it is 1. A fift
 ``scan_clk3`` for the ring domain, whose flops count with group 3 in the test modes. The five muxes are instantiated in
 ``zdec`` and placed together at the core centre, so that the functional tree reaches all groups with matched delay.
 The ring tree is much smaller than the group trees, and in the test modes it shares ``scan_clk3`` with group 3, so
-the flow adds delay at the ring root until its mean arrival matches the groups' (within 10 ps at SS). Without that,
-chain hops between the ring domain and group 3 missed hold by up to 167 ps in shift (run r08).
+the flow adds delay at the ring root until the ring tree's insertion below its mux matches group 3's (within 10 ps at
+SS). Without that, chain hops between the ring domain and group 3 missed hold by up to 167 ps in shift (run r08). Run
+r08 matched the full arrivals from ``clk`` and ``ring_clk`` instead, which in the test modes, where one path from
+``scan_clk3`` feeds both muxes, left the ring tree 157 ps later than group 3 below the muxes at SS (a probe on the
+global-route database of r08). In func the two clocks are asynchronous and their arrivals need no match.
 The first cut puts the request, reorder and decoder units in group 0, lanes 0 to ``EVALUATORS/2-1`` in group 1, the
 other lanes in group 2, and the output stage, the ring node and the core side of the crossing in group 3. After the
 first synthesis the groups hold 2,539, 1,504, 1,502 and 1,805 flops (groups 0 to 3, run r03), which is balanced well

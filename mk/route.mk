@@ -3,15 +3,15 @@
 ROUTE_CLOCKED = flow/scripts/clocked.tcl $(FLOW_SDC)
 
 $(eval $(call flow_stage,4_cts,cts,3_place,$(ROUTE_CLOCKED)))
-$(eval $(call flow_stage,5_1_groute,global_route,4_cts,$(ROUTE_CLOCKED) flow/scripts/test_ports.tcl))
-$(eval $(call flow_stage,5_1_ports,port_hold,5_1_groute,$(ROUTE_CLOCKED) flow/scripts/test_ports.tcl))
-$(eval $(call flow_stage,5_1_shift,shift_hold,5_1_ports,$(ROUTE_CLOCKED) constraints/shift.sdc constraints/zdec_test.sdc))
+$(eval $(call flow_stage,5_1_groute,global_route,4_cts,$(ROUTE_CLOCKED) flow/scripts/test_ports.tcl flow/scripts/route_capacity.tcl))
+$(eval $(call flow_stage,5_1_ports,port_hold,5_1_groute,$(ROUTE_CLOCKED) flow/scripts/test_ports.tcl flow/scripts/route_capacity.tcl))
+$(eval $(call flow_stage,5_1_shift,shift_hold,5_1_ports,$(ROUTE_CLOCKED) constraints/shift.sdc constraints/zdec_test.sdc flow/scripts/route_capacity.tcl))
 $(eval $(call flow_stage,5_2_route,detail_route,5_1_shift))
 $(eval $(call flow_stage,5_3_fill,fill,5_2_route))
 
 # Timing ECO on the routed database. It is not yet in the chain to fill:
 # run r08 went to fill from the detailed route.
-$(eval $(call flow_stage,5_2_eco,eco,5_2_route,$(ROUTE_CLOCKED) flow/scripts/test_ports.tcl))
+$(eval $(call flow_stage,5_2_eco,eco,5_2_route,$(ROUTE_CLOCKED) flow/scripts/test_ports.tcl flow/scripts/route_capacity.tcl))
 $(eval $(call flow_stage,6_final,final,5_3_fill,$(ROUTE_CLOCKED) flow/scripts/test_ports.tcl))
 
 $(FLOW_BUILD)/6_final_image.stamp: FORCE

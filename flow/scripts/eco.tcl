@@ -9,6 +9,7 @@ read_clocked_constraints
 source [file join [file dirname [info script]] test_ports.tcl]
 set_dont_use $dont_use_cells
 set_layers
+source [file join [file dirname [info script]] route_capacity.tcl]
 
 proc extract_routed { name } {
   global build_dir platform_dir
@@ -70,9 +71,10 @@ dict for { name net } $touched {
   }
 }
 puts "[dict size $touched] nets rerouted"
-# An incremental route in a session of its own reports congestion (GRT-0116)
-# with as few as 241 new buffers, where the full route had none, so what is
-# left goes to the detailed router.
+# Any overflow that the incremental route leaves goes to the detailed router
+# (with -allow_congestion no congestion report is written). Run r08 reported
+# congestion (GRT-0116) here with as few as 241 new buffers, with the uniform
+# layer capacity that route_capacity.tcl now replaces.
 global_route -end_incremental -allow_congestion -congestion_report_file $reports_dir/5_2_eco_congestion.rpt
 
 set violations [check_placement -verbose]

@@ -10,15 +10,8 @@ source [file join [file dirname [info script]] test_ports.tcl]
 set_dont_use $dont_use_cells
 set_layers
 
-# Layer capacity
-# M2 and M3 carry most of the pin access under the central channel, where the
-# line fans out into the lanes, so they keep more room for detailed routing.
-set_global_routing_layer_adjustment M2 0.45
-set_global_routing_layer_adjustment M3 0.35
-set_global_routing_layer_adjustment M4 0.25
-set_global_routing_layer_adjustment M5 0.25
-set_global_routing_layer_adjustment M6 0.15
-set_global_routing_layer_adjustment M7 0.15
+# Layer capacity, shared with the stages that route again after this one
+source [file join [file dirname [info script]] route_capacity.tcl]
 
 # insert_buffer legalizes each new cell with the detailed placer, which stops
 # with a floating-point exception unless it has run once in the session. The
@@ -34,27 +27,41 @@ global_route -congestion_iterations 100 \
 # means by tens of ps, so they are balanced again here.
 set inserted [balance_group_means global_routing]
 
-# The ring tree is far shorter than the group trees. In the test modes the
-# ring domain and group 3 share scan_clk3, so chain hops between them would
-# see the whole difference as skew. Delay buffers at the ring root bring its
-# mean arrival up to the groups'.
+# In the test modes the ring domain and group 3 share scan_clk3, which
+# reaches the ring's root mux and group 3's together, so chain and capture
+# paths between the two see the difference of their trees below the muxes as
+# skew. The ring tree is the shorter, and delay buffers at the ring root bring
+# its insertion below the mux up to group 3's. In func ring_clk is
+# asynchronous to clk, so the full arrivals from the two clock ports are not
+# compared.
+proc root_insertion { root scene } {
+  set driver [$root getFirstOutput]
+  set pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+  set start [lindex [clock_arrival $pin $scene] 1]
+  expr { [lindex [mean_arrival [clock_sinks $root] $scene] 1] - $start }
+}
 lassign [clock_roots] root_cells root_nets
-set group_means {}
+set ring_root {}
+set group3_root {}
 foreach root $root_nets {
-  lassign [mean_arrival [clock_sinks $root] SS] clock mean
+  set clock [lindex [mean_arrival [clock_sinks $root] SS] 0]
+  set ports [split [clock_root_label $root] /]
   if { $clock eq "ring_clk" } {
     set ring_root $root
-  } else {
-    lappend group_means $mean
+  } elseif { "scan_clk3" in $ports } {
+    set group3_root $root
   }
 }
-set group_mean [expr { [tcl::mathop::+ {*}$group_means] / [llength $group_means] }]
+if { $ring_root eq "" || $group3_root eq "" } {
+  error "the ring root or group 3's root was not found"
+}
+set group3_insertion [root_insertion $group3_root SS]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set mux_box [[lindex $root_cells 0] getBBox]
 set mux_location [list [expr { double([$mux_box xMin]) / $dbu }] [expr { double([$mux_box yMin]) / $dbu }]]
 for { set step 1 } { $step <= 30 } { incr step } {
-  set ring_mean [lindex [mean_arrival [clock_sinks $ring_root] SS] 1]
-  if { $group_mean - $ring_mean < 10.0 } {
+  set ring_insertion [root_insertion $ring_root SS]
+  if { $group3_insertion - $ring_insertion < 10.0 } {
     break
   }
   insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net [get_nets [$ring_root getName]] \
@@ -62,7 +69,10 @@ for { set step 1 } { $step <= 30 } { incr step } {
   incr inserted
   estimate_parasitics -global_routing
 }
-puts [format "ring mean arrival at SS %.1f ps, group mean %.1f ps" $ring_mean $group_mean]
+if { $ring_insertion - $group3_insertion > 10.0 } {
+  puts "the ring tree is [format %.1f [expr { $ring_insertion - $group3_insertion }]] ps longer than group 3's below the muxes"
+}
+puts [format "insertion below the root mux at SS: ring %.1f ps, group 3 %.1f ps" $ring_insertion $group3_insertion]
 
 if { $inserted > 0 } {
   global_route -start_incremental

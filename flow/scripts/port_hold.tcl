@@ -9,6 +9,7 @@ read_clocked_constraints
 source [file join [file dirname [info script]] test_ports.tcl]
 set_dont_use $dont_use_cells
 set_layers
+source [file join [file dirname [info script]] route_capacity.tcl]
 detailed_placement
 
 # The memory return ports have no minimum delay and the register files need
@@ -53,9 +54,10 @@ for { set round 1 } { $round <= 8 } { incr round } {
 }
 puts "$mended buffers inserted at macro pins"
 detailed_placement
-# An incremental route in a session of its own reports congestion (GRT-0116)
-# with as few as 241 new buffers, where the full route had none, so what is
-# left goes to the detailed router, and the report file keeps it.
+# Any overflow that the incremental route leaves goes to the detailed router
+# (with -allow_congestion no congestion report is written). Run r08 reported
+# congestion (GRT-0116) here with as few as 241 new buffers, with the uniform
+# layer capacity that route_capacity.tcl now replaces.
 global_route -end_incremental -allow_congestion -congestion_report_file $reports_dir/5_1_ports_congestion.rpt
 
 set violations [check_placement -verbose]
