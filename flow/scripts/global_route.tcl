@@ -34,11 +34,15 @@ set inserted [balance_group_means global_routing]
 # its insertion below the mux up to group 3's. In func ring_clk is
 # asynchronous to clk, so the full arrivals from the two clock ports are not
 # compared.
-proc root_insertion { root scene } {
+# insert_buffer leaves the loads on the root net and drives it from the new
+# buffer, so the mux output pin is named once, before any insertion.
+proc root_pin { root } {
   set driver [$root getFirstOutput]
-  set pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
-  set start [lindex [clock_arrival $pin $scene] 1]
-  expr { [lindex [mean_arrival [clock_sinks $root] $scene] 1] - $start }
+  get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]
+}
+proc root_insertion { root pin scene } {
+  set mean [lindex [mean_arrival [clock_sinks $root] $scene] 1]
+  expr { $mean - [lindex [clock_arrival $pin $scene] 1] }
 }
 lassign [clock_roots] root_cells root_nets
 set ring_root {}
@@ -55,12 +59,13 @@ foreach root $root_nets {
 if { $ring_root eq "" || $group3_root eq "" } {
   error "the ring root or group 3's root was not found"
 }
-set group3_insertion [root_insertion $group3_root SS]
+set ring_pin [root_pin $ring_root]
+set group3_insertion [root_insertion $group3_root [root_pin $group3_root] SS]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set mux_box [[lindex $root_cells 0] getBBox]
 set mux_location [list [expr { double([$mux_box xMin]) / $dbu }] [expr { double([$mux_box yMin]) / $dbu }]]
 for { set step 1 } { $step <= 30 } { incr step } {
-  set ring_insertion [root_insertion $ring_root SS]
+  set ring_insertion [root_insertion $ring_root $ring_pin SS]
   if { $group3_insertion - $ring_insertion < 10.0 } {
     break
   }

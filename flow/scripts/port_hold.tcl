@@ -1,4 +1,4 @@
-# Hold at macro pins fed from ports, on global-route parasitics
+# Hold at register and macro pins fed from data ports, on global-route parasitics
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] clocked.tcl]
@@ -12,11 +12,17 @@ set_layers
 source [file join [file dirname [info script]] route_capacity.tcl]
 detailed_placement
 
-# The memory return ports have no minimum delay and the register files need
-# 50 ps of hold, and repair_timing leaves these pins (RSZ-0064) because the
-# port nets also feed setup-critical arrival bits. Each pin gets buffers of
-# its own, one a round, while its setup slack at SS stays positive, so what
-# is left is split between a hold and a setup miss.
+# The data ports have no minimum delay, so their first registers and the
+# register files, which need 50 ps of hold, miss hold at FF by the skew of
+# their own clock pins against the mean arrival that the ports count from.
+# repair_timing leaves the macro pins (RSZ-0064) because the port nets also
+# feed setup-critical arrival bits. Each such pin gets buffers of its own,
+# one a round, while its setup slack at SS keeps a reserve for the buffer, so
+# what is left is split between a hold and a setup miss. The test ports
+# (scan_en, test_mode, scan_in) are left to the shift stage and to the
+# clock-tree stage's hold repair, and the resets have no hold check.
+set data_ports [get_ports {tex_req_valid tex_req_data* smp_ready mem_req_ready mem_rsp_* ring_in_*}]
+set setup_reserve 25.0
 global_route -start_incremental
 set mend_cell BUFx2_ASAP7_75t_L
 set mended 0
@@ -25,12 +31,10 @@ for { set round 1 } { $round <= 8 } { incr round } {
 
   # Path ends go stale at the next search, so the candidates are named first.
   set candidates {}
-  foreach path [find_timing_paths -path_delay min -scenes FF -group_path_count 100000 \
+  foreach path [find_timing_paths -path_delay min -scenes FF -from $data_ports -group_path_count 100000 \
                   -endpoint_path_count 1 -slack_max 0.0] {
-    set start [get_property $path startpoint]
     set end [get_property $path endpoint]
-    set inst [sta::sta_to_db_inst [get_cells -of_objects $end]]
-    if { [[$inst getMaster] isBlock] && [llength [get_ports -quiet [get_full_name $start]]] > 0 } {
+    if { [llength [get_ports -quiet [get_full_name $end]]] == 0 } {
       lappend candidates [get_full_name $end]
     }
   }
@@ -38,7 +42,7 @@ for { set round 1 } { $round <= 8 } { incr round } {
   set pins {}
   foreach name $candidates {
     set setup [find_timing_paths -path_delay max -scenes SS -to [get_pins $name]]
-    if { [llength $setup] > 0 && [get_property [lindex $setup 0] slack] > 0.0 } {
+    if { [llength $setup] > 0 && [get_property [lindex $setup 0] slack] > $setup_reserve } {
       lappend pins [get_pins $name]
     }
   }
@@ -50,9 +54,9 @@ for { set round 1 } { $round <= 8 } { incr round } {
       -buffer_name hold_port -net_name hold_port
   }
   incr mended [llength $pins]
-  puts "round $round: [llength $pins] macro pins"
+  puts "round $round: [llength $pins] pins"
 }
-puts "$mended buffers inserted at macro pins"
+puts "$mended buffers inserted at port-fed pins"
 detailed_placement
 # Any overflow that the incremental route leaves goes to the detailed router
 # (with -allow_congestion no congestion report is written). Run r08 reported
