@@ -434,7 +434,8 @@ Run                   Content
 ``test=reset_core``   core reset alone in mid-traffic, with reads outstanding or ring writes in flight, a request
                       right after
 ``test=reset_ring``   ring reset alone in mid-traffic or overlapping a core reset, a flit and a request right after
-``test=flush``        flushes and base changes in mid-traffic, flushes during a metadata read
+``test=flush``        flushes and base changes in mid-traffic, flushes during a metadata read, and a flush with a
+                      later base write in one crossing during a compressed fill stream
 ``test=stalls``       H2 stalls (metadata miss, full queue, raw miss waiting for slots) followed by hits, and readies
                       that rise only after valid
 ``test=backpressure`` ``smp_ready`` and ``mem_req_ready`` random every cycle, and long stretches of ``smp_ready`` low
@@ -467,5 +468,39 @@ from a clean checkout to GDS and runs the command and our scripts. It takes hour
 signed off when one such run gives SIGNOFF PASS for ``zdec`` and ``zdec-shift`` and our scripts pass. Until then each
 miss stands in ``signoff/pending`` with its figure, and the runs and their figures are recorded in ``runs/``.
 
-The area, timing and power figures in this document are the plan's estimates. No synthesis, layout or sign-off run
-has been made for them yet, and each figure is replaced by the measured one as the runs come in.
+An area, timing or power figure in this document that names no run is the plan's estimate. The measured figures are
+in ``runs/``, each with the run that made it.
+
+Surviving mutants
+~~~~~~~~~~~~~~~~~
+
+A surviving mutant gets a better test, and the RTL is never changed to remove one. The mutants below survive the
+default draw, and no test at the ports can catch them. Five of them change no output under any input, and the other
+two change only what a macro holds after a shift. ``signoff`` does not look for such differences on a design of this
+size, so it counts them as survivors.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Mutant
+     - Why no test at the ports sees it
+   * - ``term_x1[30]`` of lane 0 stuck at 0 (``zdec_plane_eval``)
+     - Lanes 0, 4, 8 and 12 evaluate only samples at even ``x``, so ``x[0]`` is 0 there and ``term_x1`` is always
+       zero.
+   * - ``term_x1[6]`` of lane 4 stuck at 0 (``zdec_plane_eval``)
+     - The same as for lane 0.
+   * - Bit 26 of the tag macro's read data stuck at 1 (``fakeram7_64x28``)
+     - Tag bits 27 to 20 are written as zero and never compared or used.
+   * - ``scan_en`` stuck at 0 in the write enable of reorder buffer 1 (``zdec_sram_64x64_2p``)
+     - The macro can then write during shift. After a shift the flops hold scan data, so operation starts again only
+       from both resets, which clear every arrival bit, and a word written in shift is never read. ``scan_out`` is
+       tied low in the RTL, so capture cannot show it either. Only the shift power changes.
+   * - ``!scan_en`` stuck at 1 in the write enable of tile cache macro 7 (``zdec_sram_64x256``)
+     - The same as for the reorder buffer, with the tag valid bits cleared by the core reset.
+   * - ``advance`` stuck at 0 as the enable of ``hold_metadata`` (``zdec_request``)
+     - The held copy is read only in the cycle after one without ``advance``, and in that cycle both versions load it
+       with the same value.
+   * - ``cache_read`` stuck at 1 in the enable of tile cache macro 3 (``zdec``)
+     - The macro also reads in cycles without a head read. The sample unit takes cache data only in the cycle after a
+       head read, so the extra reads change power only.

@@ -532,6 +532,26 @@ def flush(memory):
         stream.comment("lines 32 to 63 were flushed and not touched since")
         mixed_requests(stream, 30, list(range(32, 64)))
         stream.quiet()
+
+    # The CONTROL write starts a crossing, so the flush and the new base behind it wait and cross together. A
+    # fill decided before the flush is applied must still use the old base, since the base was written later.
+    stream.comment("flush and new base in one crossing during a compressed fill stream")
+    stream.configure(SURFACE_A, META_COMPRESSED, 3, flush=True)
+    for surface, first in ((SURFACE_B, 256), (SURFACE_C, 512), (SURFACE_A, 768), (SURFACE_B, 1280)):
+        tiles = list(range(first, first + 128))
+        for tile in tiles[::8]:
+            stream.request(tile, 0)
+        stream.quiet()
+        stream.begin_unsettled()
+        misses = [tile for tile in tiles if tile % 8]
+        for tile in misses[:40]:
+            stream.request(tile)
+        stream.write(zm.CONTROL, 3)
+        stream.write(zm.FLUSH, 0)
+        stream.write(zm.SURFACE_BASE, surface)
+        for tile in misses[40:]:
+            stream.request(tile)
+        stream.quiet()
     return stream
 
 
