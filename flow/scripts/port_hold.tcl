@@ -21,7 +21,9 @@ detailed_placement
 # what is left is split between a hold and a setup miss. The test ports
 # (scan_en, test_mode, scan_in) are left to the shift stage and to the
 # clock-tree stage's hold repair, and the resets have no hold check.
-set data_ports [get_ports {tex_req_valid tex_req_data* smp_ready mem_req_ready mem_rsp_* ring_in_*}]
+set data_ports [lmap port [get_ports {tex_req_valid tex_req_data* smp_ready mem_req_ready mem_rsp_* ring_in_*}] {
+  get_full_name $port
+}]
 set setup_reserve 25.0
 global_route -start_incremental
 set mend_cell BUFx2_ASAP7_75t_L
@@ -30,12 +32,15 @@ for { set round 1 } { $round <= 8 } { incr round } {
   estimate_parasitics -global_routing
 
   # Path ends go stale at the next search, so the candidates are named first.
+  # A -from filter makes the search many times slower, so the worst path to
+  # each endpoint is taken and kept when it starts at a data port.
   set candidates {}
-  foreach path [find_timing_paths -path_delay min -scenes FF -from $data_ports -group_path_count 100000 \
+  foreach path [find_timing_paths -path_delay min -scenes FF -group_path_count 100000 \
                   -endpoint_path_count 1 -slack_max 0.0] {
-    set end [get_property $path endpoint]
-    if { [llength [get_ports -quiet [get_full_name $end]]] == 0 } {
-      lappend candidates [get_full_name $end]
+    set start [get_full_name [get_property $path startpoint]]
+    set end [get_full_name [get_property $path endpoint]]
+    if { $start in $data_ports && [llength [get_ports -quiet $end]] == 0 } {
+      lappend candidates $end
     }
   }
 
