@@ -5,8 +5,6 @@ source [file join [file dirname [info script]] clocked.tcl]
 
 read_db $build_dir/5_2_route.odb
 read_corner_libraries
-read_clocked_constraints
-source [file join [file dirname [info script]] test_ports.tcl]
 set_dont_use $dont_use_cells
 set_layers
 source [file join [file dirname [info script]] route_capacity.tcl]
@@ -22,6 +20,11 @@ proc extract_routed { name } {
 }
 
 extract_routed 5_2_eco_before
+
+# The port budgets count from the mean clock arrival at the time the SDC is
+# read, so it is read on the extracted parasitics.
+read_clocked_constraints
+source [file join [file dirname [info script]] test_ports.tcl]
 report_corner_timing 5_2_eco_before
 
 # A clean route is kept as it is, since every ECO route moves wires.

@@ -5,8 +5,6 @@ source [file join [file dirname [info script]] clocked.tcl]
 
 read_db $build_dir/5_3_fill.odb
 read_corner_libraries
-read_clocked_constraints
-source [file join [file dirname [info script]] test_ports.tcl]
 
 global_connect
 check_supplies
@@ -34,6 +32,11 @@ write_spef $build_dir/6_final.spef
 foreach corner {SS FF} {
   read_spef -corner $corner $build_dir/6_final.spef
 }
+
+# The port budgets count from the mean clock arrival at the time the SDC is
+# read, so it is read once the extracted parasitics are in.
+read_clocked_constraints
+source [file join [file dirname [info script]] test_ports.tcl]
 
 report_corner_timing 6_final
 report_clock_trees 6_final
