@@ -32,10 +32,10 @@ FLOW_COMMON = flow/settings.tcl flow/scripts/common.tcl
 # $(1): input files, $(2): settings
 define flow_stamp
 	@mkdir -p $(@D)
-	@( for file in $(1); do echo "$$file"; cat "$$file" || exit 1; done; echo '$(2)' ) > $@.in
-	@sha256sum < $@.in > $@.new
-	@rm -f $@.in
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$(@F): inputs changed"; fi
+	@temp=$@.$$$$; \
+	  ( for file in $(1); do echo "$$file"; cat "$$file" || exit 1; done; echo '$(2)' ) > $$temp.in && \
+	  sha256sum < $$temp.in > $$temp.new && rm -f $$temp.in && \
+	  if cmp -s $$temp.new $@; then rm -f $$temp.new; else mv -f $$temp.new $@; echo "$(@F): inputs changed"; fi
 endef
 
 # $(1): stage, $(2): script, $(3): previous stage, $(4): further inputs
