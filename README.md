@@ -98,4 +98,4 @@ times those registers itself.
 | `scripts/` | the project's own checks |
 | `signoff/` | the sign-off configuration, the locked limits and the open items (`signoff/pending`) |
 | `doc/` | specification, interface, integration notes, design review and model checking |
-| `runs/` | the run table, the sign-off figures (`runs/signoff.csv`) and a record of each run that decided something |
+| `runs/` | the run table, the sign-off figures (`runs/signoff.csv`, written by `signoff run --record` through `make signoff SIGNOFF_ARGS=--record`) and a record of each run that decided something |
