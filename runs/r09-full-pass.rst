@@ -79,6 +79,89 @@ than fillers, of which 19,510 are repair buffers and 966 clock buffers (``report
 
 .. image:: images/zdec_final.png
 
+Sign-off
+--------
+
+``make THREADS=12 SIGNOFF_CORES=12 SIGNOFF_ARGS=--record signoff`` built the fill, final, GDS and hand-off steps and
+started both ``signoff`` runs side by side. The func run stopped at once: both sub-makes checked the flow stamps at the
+same moment and wrote the same temporary file, so one ``mv`` failed. The stamps now go through temporary files named
+by each shell (commit 99aefd4), and the func run was started again by hand with ``make signoff-func SIGNOFF_CORES=6
+SIGNOFF_ARGS=--record`` while the shift run went on. The recipe then stopped before our own checks, because the shell's
+``-e`` had dropped both runs' status files. Our own checks are now ``make signoff-own``, and they ran that way. So
+``make signoff`` went from the routed database to the end, but in three pieces.
+
+Each run took about 58 minutes on six cores. The figures went to ``runs/signoff.csv``.
+
+=============== ======================================================= =========================================
+Check           ``zdec`` (func workload)                                ``zdec-shift`` (shift workload)
+=============== ======================================================= =========================================
+structure       FAIL: 38 unread inputs                                  FAIL: the same
+slack           FAIL: setup -22.8 ps, hold -13.6/-50.4/-36.3 ps         FAIL: the same
+clocks          FAIL: clock pin slew 109.6 ps at TT (at most 60)        FAIL: the same
+electrical      FAIL: slew 0.407 ns at SS (at most 0.32), 64 pins       FAIL: the same
+ir              FAIL: VSS 4.12%, VDD 3.84% (at most 2.4%), estimate     PASS
+every other     PASS (24 checks), N/A: frozen, antenna, levels, faults   PASS (25 checks), N/A: the same
+=============== ======================================================= =========================================
+
+The passing checks include the bench (19 runs), coverage, mutants, gate-level simulation on both netlists,
+equivalence, crossings, placement, macros, the grid, routing, DRC (98 of the die's 486 windows), LVS, parasitics,
+corners, constraints, exceptions and power (48.5 mW in the func workload and 14.3 mW in shift, estimates on
+typical-only SRAM views).
+
+::
+
+  FAIL  slack        44 of 54 items passed
+    fail setup/func/SS: -0.022824 ns, present_block[0]$_DFF_P_/QN to u_sample.raw_samples[55]$_DFF_P_/D; 10 of 18867 endpoints miss
+    fail hold/func/SS: -0.013625 ns, mem_req_ready to u_reorder.mem_req_addr[31]$_DFFE_PP_/D; 1 of 18717 endpoints miss
+    fail hold/capture/FF: -0.039398 ns, u_sample.g_lane[13].u_plane_eval.depth[19]$_DFF_P_/QN to
+         u_sample.g_lane[7].u_plane_eval.partial_sum[27]$_DFF_P_/SI; 1306 of 27119 endpoints miss
+    fail hold/shift/FF: -0.036333 ns, u_ring.snapshot_flush$_DFFE_PP_/QN to u_ring.cfg_flush$_SDFF_PN0_/D; 118 of 18853 endpoints miss
+  FAIL  clocks       27 of 30 items passed
+    fail slew/func/TT: 109.55 ps (at most 60), u_sample.g_lane[2].u_plane_eval.slope_y[9]$_DFF_P_/CLK; 79 of 8130 pins over
+  FAIL  ir           0 of 2 items passed
+    fail drop/VSS: 4.1166 % (at most 2.4), 28.8 mV at output8948 (173.799, 96.66)
+    fail drop/VDD: 3.8449 % (at most 2.4), 26.9 mV at clkbuf_2_1_0_g_group_clock[0].u_clock_mux.clk_out_regs (34.452, 215.73)
+
+The 38 unread inputs are bits 63 to 26 of ``tex_req_data``, which the interface reserves and ignores. They are now
+listed under ``[[allow]]`` in ``signoff/zdec.toml``, and ``signoff run --only structure`` then passed (7 of 7 items).
+Every other miss stands in ``signoff/pending`` with its figure and cause, and each is the next work:
+
+* Setup (10 endpoints, ``present_block`` into the raw sample registers) and func hold (``mem_req_ready`` into
+  ``u_reorder.mem_req_addr[31]``) are for the routed ECO.
+* Capture hold. The capture mode aligns the four scan clocks, and the group trees are balanced only in func. The worst
+  miss is a chain hop from group 2 to group 1. Capture pulses one group a cycle, so hold between two groups has no
+  meaning there. An exception for it needs its reason and the misses sorted by group pair first.
+* Shift hold, on the ring crossing into group 3. Both run on ``scan_clk3`` in shift, while in func the crossing has
+  no hold check.
+* Clock pin slew at TT on 79 pins, and data slew on 64 pins, which the repair at global route did not see.
+* IR drop in the func workload, 4.1% at 48.5 mW.
+
+Own checks
+----------
+
+``make signoff-own`` ran our scripts on the final database:
+
+=================== ======= ===========================================================================================
+Step                Result  Figure
+=================== ======= ===========================================================================================
+floorplan-final     PASS    utilization 47.00%, core 172.098 x 259.200 um (1.506), macros, keep-outs, pins, chains
+slvt-check          PASS    1,501 of 72,861 cells SLVT, 2.06%
+shift-hold-SS       FAIL    scan_clk3->scan_clk3 -25.0 ps (96 of 3,152 endpoints), scan_clk0->scan_clk0 -0.8 ps (1)
+shift-hold-FF       FAIL    scan_clk3->scan_clk3 -36.3 ps (115), scan_clk0->scan_clk0 -5.6 ps (2), scan_clk1->scan_clk1
+                            -2.4 ps (1)
+chain-sim           PASS    16 chains of 508 or 509 flops, netlist of the final database, 8,130 bits, no mismatch
+reset-xcheck        PASS    no control output unknown after reset
+=================== ======= ===========================================================================================
+
+Every hop between two stagger groups met hold at both corners, with at least 1,199 ps to spare, and each of the 8,146
+scan inputs and outputs had a hold check. The misses are inside group 3 (the ring crossing above), on
+``mem_req_addr[31]`` in group 0 and on one chain hop in group 1, and they agree with ``signoff``'s shift-mode slack
+(-25.0 ps at SS against -25.0, -36.3 ps at FF against -36.3).
+
+The chain simulation on the final netlist shifted 4,138,170 bits in its step test and, in the capture cycle, changed
+566, 727, 1,052 and 350 flops of groups 3 to 0, so every chain held its order through the 162 hold buffers of the
+shift stage and the 166 renamed nets.
+
 Routed ECO, tried beside the sign-off runs
 -------------------------------------------
 
