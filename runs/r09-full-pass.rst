@@ -128,12 +128,18 @@ Every other miss stands in ``signoff/pending`` with its figure and cause, and ea
 
 * Setup (10 endpoints, ``present_block`` into the raw sample registers) and func hold (``mem_req_ready`` into
   ``u_reorder.mem_req_addr[31]``) are for the routed ECO.
-* Capture hold. The capture mode aligns the four scan clocks, and the group trees are balanced only in func. The worst
-  miss is a chain hop from group 2 to group 1. Capture pulses one group a cycle, so hold between two groups has no
-  meaning there. An exception for it needs its reason and the misses sorted by group pair first.
+* Capture hold. The capture mode aligns the four scan clocks, and the group trees are balanced only in func. Sorted
+  by the groups of start and end (from ``signoff``'s ``timing/capture/FF/sta.tsv`` and ``reports/chains.txt``), the
+  1,306 misses at FF are 750 from group 2 and 361 from group 1 into group 3 data pins, 12 chain hops from group 2 to
+  group 1, 104 inside group 3 (68 on the ring crossing, 36 chain hops), 65 from ``scan_en`` into group 1 enables and
+  13 from ports. The plan's capture pulses one group a cycle, so the paths between two groups are never exercised
+  there, but they have no exception yet, and one needs its written reason.
 * Shift hold, on the ring crossing into group 3. Both run on ``scan_clk3`` in shift, while in func the crossing has
   no hold check.
-* Clock pin slew at TT on 79 pins, and data slew on 64 pins, which the repair at global route did not see.
+* Clock pin slew at TT on 79 pins. A probe on the final database found the worst pin's leaf buffer
+  (``clkbuf_3_4_0`` of lane 2's ``select_clk``) at x = 106 um, driving 12 flops about 40 um away at x = 145 to 153
+  um through 19 fF of wire.
+* Data slew on 64 pins, which the repair at global route did not see.
 * IR drop in the func workload, 4.1% at 48.5 mW.
 
 Own checks
