@@ -2,10 +2,11 @@ r09: the first full pass to GDS and sign-off
 ============================================
 
 Run r09 took the frozen RTL (commit 9e744f9) from the clock tree database of r08 through global route, the two hold
-stages, detailed route, fill, the final database, the GDS and the hand-off views, and then ran ``make signoff``. The
-flow is at commit 72289d3 (the stages up to detailed route ran at a5ee58d and f10b283, whose scripts for those stages
-are the same). Synthesis, placement and the clock tree were not run again, since none of their inputs changed. Global route to
-detailed route ran on 14 threads, and fill, the final stage and the hand-off views on 12.
+stages, detailed route, fill, the final database, the GDS and the hand-off views, and then ran ``make signoff``.
+Global route ran at commit a5ee58d, the hold stages and detailed route at f10b283, and fill, the final stage and the
+hand-off views at 72289d3; no later commit changed a stage's inputs. Synthesis, placement and the clock tree were not
+run again, since none of their inputs changed. Global route to detailed route ran on 14 threads, and fill, the final
+stage and the hand-off views on 12.
 
 Changes since r08
 -----------------
@@ -36,8 +37,8 @@ Global route converged with no overflow at 24.16% of the resources, with 843,024
 within 9.5 ps at SS and 18.4 ps at FF. After two passes of setup repair, with global-route parasitics, setup at SS
 missed by 1.7 ps on 17 endpoints and hold at FF by up to 28.9 ps on 170.
 
-The port stage inserted 4 buffers. After it, a probe grouped the 158 hold misses at FF: about 100 register-file and
-tile-cache write data pins fed from internal registers, 48 chain hops, 3 ``scan_in`` inputs and 4 others. The shift
+The port stage inserted 4 buffers. After it, a probe grouped the 158 hold misses at FF: 103 tile-cache write data
+pins (``wd_in``) fed from internal registers, 48 chain hops, 3 ``scan_in`` inputs and 4 others. The shift
 stage inserted 162 buffers at scan inputs (120, 32, 7 and 3 in four rounds), and shift-mode hold then missed on 51
 endpoints at SS and 185 at FF, worst -47.5 ps (r08: 163, 274 and -208 ps). ``signoff --early`` on the shift stage's
 database passed its four checks (placement, exceptions, constrained, sdc) with the new test SDC.
