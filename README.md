@@ -69,8 +69,8 @@ The project needs the installed `signoff` command (the sign-off tool; `signoff h
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF (one session a corner), netlist, SPEF and the mode SDC in `build/handoff/` |
 | `make signoff` | everything above from a clean checkout, then both `signoff` runs side by side and our own checks: the floorplan check, SLVT share, shift-mode hold by hop at SS and FF, the chain simulation on the final netlist and the four-state reset check |
 
-`make signoff` ran for r09 from the routed database on: its two `signoff` runs took about an hour side by side on
-six cores each. Through global route the flow takes about 1.5 hours on 14 threads, and detailed routing two hours
+`make signoff` ran for r09 from the routed database on, but in three pieces after two faults of its recipe, now
+fixed (see `runs/r09-full-pass.rst`). Its two `signoff` runs took about an hour side by side on six cores each. Through global route the flow takes about 1.5 hours on 14 threads, and detailed routing two hours
 with a peak of 33 GB. `build/` holds every result and is never committed. It may be a link to a folder elsewhere.
 
 ## Own checks
