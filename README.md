@@ -68,6 +68,7 @@ The project needs the installed `signoff` command (the sign-off tool; `signoff h
 | `make eco` | the timing ECO on the routed database (`5_2_eco`), which is not yet in the chain to fill |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF (one session a corner), netlist, SPEF and the mode SDC in `build/handoff/` |
 | `make signoff` | everything above from a clean checkout, then both `signoff` runs side by side and our own checks: the floorplan check, SLVT share, shift-mode hold by hop at SS and FF, the chain simulation on the final netlist and the four-state reset check |
+| `make signoff-own` | our own checks alone on the final database, with the verdict of the last two `signoff` runs from their status files |
 
 `make signoff` ran for r09 from the routed database on, but in three pieces after two faults of its recipe, now
 fixed (see `runs/r09-full-pass.rst`). Its two `signoff` runs took about an hour side by side on six cores each. Through global route the flow takes about 1.5 hours on 14 threads, and detailed routing two hours
