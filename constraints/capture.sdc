@@ -19,3 +19,18 @@ foreach group {0 1 2 3} {
     set_input_delay {*}$outside -max 2000 -add_delay [get_ports scan_en]
     set_input_delay {*}$outside -min 0 -add_delay [get_ports scan_en]
 }
+
+# Paths between groups
+# Capture pulses exactly one group's scan clock in each 5 ns capture cycle, with a period without pulses before and
+# after (doc/integration.rst, scan protocol; the chain simulation on the final netlist pulses them so). A register
+# of one group therefore never captures in the same cycle as a register of another group that feeds it, and the
+# hold check between the aligned edges of two different scan clocks does not occur. Setup between the groups stays
+# timed at the full period. Hold inside each group, the ring domain on scan_clk3 included, stays timed.
+# Group 0 into groups 1 to 3: never pulsed in the same capture cycle
+set_false_path -hold -from [get_clocks scan_clk0] -to [get_clocks {scan_clk1 scan_clk2 scan_clk3}]
+# Group 1 into groups 0, 2 and 3: never pulsed in the same capture cycle
+set_false_path -hold -from [get_clocks scan_clk1] -to [get_clocks {scan_clk0 scan_clk2 scan_clk3}]
+# Group 2 into groups 0, 1 and 3: never pulsed in the same capture cycle
+set_false_path -hold -from [get_clocks scan_clk2] -to [get_clocks {scan_clk0 scan_clk1 scan_clk3}]
+# Group 3 and the ring domain into groups 0 to 2: never pulsed in the same capture cycle
+set_false_path -hold -from [get_clocks scan_clk3] -to [get_clocks {scan_clk0 scan_clk1 scan_clk2}]
