@@ -7,11 +7,14 @@ $(eval $(call flow_stage,5_1_groute,global_route,4_cts,$(ROUTE_CLOCKED) flow/scr
 $(eval $(call flow_stage,5_1_ports,port_hold,5_1_groute,$(ROUTE_CLOCKED) flow/scripts/test_ports.tcl flow/scripts/route_capacity.tcl))
 $(eval $(call flow_stage,5_1_shift,shift_hold,5_1_ports,$(ROUTE_CLOCKED) constraints/shift.sdc constraints/zdec_test.sdc flow/scripts/route_capacity.tcl))
 $(eval $(call flow_stage,5_2_route,detail_route,5_1_shift))
-$(eval $(call flow_stage,5_3_fill,fill,5_2_route))
-
-# Timing ECO on the routed database. It is not yet in the chain to fill:
-# run r08 went to fill from the detailed route.
-$(eval $(call flow_stage,5_2_eco,eco,5_2_route,$(ROUTE_CLOCKED) flow/scripts/test_ports.tcl flow/scripts/route_capacity.tcl))
+# Timing ECO on the routed database: func repair on extracted wires, far
+# clock leaves, and hold in the capture mode listed by eco_test.tcl, then a
+# new detailed route
+ECO_INPUTS = $(ROUTE_CLOCKED) flow/scripts/test_ports.tcl flow/scripts/eco_mend.tcl flow/scripts/eco_test.tcl \
+  constraints/capture.sdc constraints/zdec_test.sdc
+$(eval $(call flow_stage,5_2_eco_place,eco,5_2_route,$(ECO_INPUTS) flow/scripts/route_capacity.tcl flow/scripts/net_names.tcl))
+$(eval $(call flow_stage,5_2_eco,eco_route,5_2_eco_place,$(ECO_INPUTS)))
+$(eval $(call flow_stage,5_3_fill,fill,5_2_eco,flow/scripts/net_names.tcl))
 $(eval $(call flow_stage,6_final,final,5_3_fill,$(ROUTE_CLOCKED) flow/scripts/test_ports.tcl))
 
 $(FLOW_BUILD)/6_final_image.stamp: FORCE

@@ -1,7 +1,11 @@
-# Timing ECO on the routed database, with parasitics extracted from its wires
+# Timing ECO on the routed database, with parasitics extracted from its wires:
+# the repairs and the global route of the changed nets. eco_route.tcl routes
+# the result again.
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] clocked.tcl]
+source [file join [file dirname [info script]] eco_mend.tcl]
+source [file join [file dirname [info script]] net_names.tcl]
 
 read_db $build_dir/5_2_route.odb
 read_corner_libraries
@@ -9,17 +13,15 @@ set_dont_use $dont_use_cells
 set_layers
 source [file join [file dirname [info script]] route_capacity.tcl]
 
-proc extract_routed { name } {
-  global build_dir platform_dir
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $build_dir/$name.spef
-  foreach corner {SS FF} {
-    read_spef -corner $corner $build_dir/$name.spef
-  }
-}
-
+# Run r09's sign-off read every net of the shift stage's buffers without
+# parasitics, since each shared its cell's name.
+rename_nets_apart
 extract_routed 5_2_eco_before
+
+# Hold in the capture mode, listed by a session of its own on the same
+# parasitics (eco_test.tcl)
+set capture_misses [list_capture_misses 5_2_eco_before $build_dir/5_2_route.odb]
+puts "capture hold misses to mend: [dict size $capture_misses] pins"
 
 # The port budgets count from the mean clock arrival at the time the SDC is
 # read, so it is read on the extracted parasitics.
@@ -29,10 +31,14 @@ report_corner_timing 5_2_eco_before
 
 # A clean route is kept as it is, since every ECO route moves wires.
 set setup_misses [llength [find_timing_paths -path_delay max -scenes SS -group_path_count 1 -slack_max 0.0]]
-set hold_misses [llength [find_timing_paths -path_delay min -scenes FF -group_path_count 1 -slack_max 0.0]]
-if { $setup_misses == 0 && $hold_misses == 0 } {
-  puts "no setup or hold miss, nothing to repair"
-  save_stage 5_2_eco
+set hold_misses 0
+foreach corner {SS FF} {
+  incr hold_misses [llength [find_timing_paths -path_delay min -scenes $corner -group_path_count 1 -slack_max 0.0]]
+}
+set far_leaves [far_clock_leaves $leaf_distance $leaf_slew]
+if { $setup_misses == 0 && $hold_misses == 0 && [dict size $capture_misses] == 0 && [llength $far_leaves] == 0 } {
+  puts "no setup, hold or capture hold miss and no far clock leaf, nothing to repair"
+  save_stage 5_2_eco_place
   exit
 }
 
@@ -45,11 +51,29 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
+# Clock leaves
+# The tree builder left some leaf buffers of the lane clock gates' trees
+# against the halo of the second cache column (x 105 um), up to 54 um from
+# their registers east of the column, and their long
+# output wires gave the TT clock-pin slew misses of run r09. Each leaf buffer
+# whose registers' centre lies further than leaf_distance, with a clock slew
+# over leaf_slew at one of them, moves to that centre; the
+# wire before it gets longer, but it ends at a buffer input, which has no
+# clock-pin slew limit.
+move_clock_leaves $far_leaves
+detailed_placement
+
 # Repair
-# Hold first, with a small margin, since the extracted hold misses are the
-# ones sign-off will see. Setup repair is capped as at global route.
-repair_timing -hold -hold_margin 5 -max_passes 2 -max_iterations 300 -verbose
+# Slew and capacitance first, on the extracted wires. Hold next, with a
+# small margin, since the extracted hold misses are the ones sign-off will
+# see. Setup repair is capped as at global route.
+repair_design -verbose
+repair_timing -hold -hold_margin $hold_margin -max_passes 2 -max_iterations 300 -verbose
 repair_timing -setup -max_passes 2 -max_iterations 200 -verbose
+
+# Capture hold, with buffers at the pins that the capture session listed,
+# within the func setup slack at each pin
+mend_capture_hold $capture_misses $hold_margin
 detailed_placement
 
 # Every net of a new, resized or moved cell loses its wires and is routed again.
@@ -85,26 +109,20 @@ if { $violations > 0 } {
   error "$violations placement violations"
 }
 
-detailed_route \
-  -output_drc $reports_dir/5_2_eco_drc.rpt \
-  -verbose 1
-
-set markers 0
-if { [file exists $reports_dir/5_2_eco_drc.rpt] } {
-  set report [open $reports_dir/5_2_eco_drc.rpt]
-  set markers [regexp -all -line {^\s*violation type:} [read $report]]
-  close $report
+# Every other wire goes too, and the detailed route starts again from the
+# guides. Run r10's first ECO route kept the untouched nets' wires, and its
+# first iteration reported over a million violations a third of the way
+# through, where the full route of r09 had 4,792 at that point.
+set destroyed 0
+foreach net [$block getNets] {
+  if { ![$net isSpecial] && [$net getWire] ne "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
 }
-set routed [design_is_routed -verbose]
-puts "router markers $markers, all nets routed $routed"
-if { !$routed } {
-  write_db $build_dir/5_2_eco_failed.odb
-  error "the ECO route left open nets"
-}
+puts "$destroyed more nets lose their wires"
 
+rename_nets_apart
 global_connect
 check_supplies
-extract_routed 5_2_eco
-report_corner_timing 5_2_eco
-
-save_stage 5_2_eco
+save_stage 5_2_eco_place

@@ -1,8 +1,9 @@
 # Filler cells in every gap of every row
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] net_names.tcl]
 
-read_db $build_dir/5_2_route.odb
+read_db $build_dir/5_2_eco.odb
 
 # Plain fillers of every flavour, since a gap beside an SLVT cell takes an
 # SLVT filler. Decap cells are left out, because placed after routing they
@@ -21,22 +22,7 @@ if { $violations > 0 } {
   error "$violations placement violations after fill"
 }
 
-# Nets named like a cell
-# The hold stages gave insert_buffer one name for each buffer and its net, and
-# a Verilog netlist cannot hold both, so such nets take a suffix here.
-set block [ord::get_db_block]
-set renamed 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  if { [$block findInst $name] ne "NULL" } {
-    if { [$block findNet ${name}_net] ne "NULL" } {
-      error "cannot rename net $name, ${name}_net exists"
-    }
-    $net rename ${name}_net
-    incr renamed
-  }
-}
-puts "$renamed nets renamed apart from their cells"
+rename_nets_apart
 
 global_connect
 check_supplies
