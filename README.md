@@ -64,8 +64,8 @@ The project needs the installed `signoff` command (the sign-off tool; `signoff h
 | `make bench` | every bench run on the RTL in Verilator |
 | `make model` | the two Murphi models (outside CI) |
 | `make place` | synthesis through detailed placement, with the layout picture and the floorplan check |
-| `make final`, `make gds` | the clock tree, global route, the two hold stages (pins fed from data ports, then chain hops in shift), detailed route, the timing ECO, fill and final database, and the GDS |
-| `make eco` | the timing ECO on the routed database alone: repairs on extracted wires (`5_2_eco_place`), then a new detailed route (`5_2_eco`) |
+| `make final`, `make gds` | the clock tree, global route, the two hold stages (pins fed from data ports, then chain hops in shift), detailed route, fill and final database, and the GDS |
+| `make eco` | the timing ECO on the routed database: repairs on extracted wires (`5_2_eco_place`), then a new detailed route (`5_2_eco`); not in the chain to fill, since its run r10 left func timing worse |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF (one session a corner), netlist, SPEF and the mode SDC in `build/handoff/` |
 | `make signoff` | everything above from a clean checkout, then both `signoff` runs side by side and our own checks: the floorplan check, SLVT share, shift-mode hold by hop at SS and FF, the chain simulation on the final netlist and the four-state reset check |
 | `make signoff-own` | our own checks alone on the final database, with the verdict of the last two `signoff` runs from their status files |
