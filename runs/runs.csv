@@ -8,3 +8,4 @@ r07,866dfbe,global route (stopped in repair),-0.0279,-41.2,-0.071 at CTS (FF),0,
 r08a,1e904ff,clock tree,-0.0013,-0.0015,-0.081 at CTS (FF),,,6686,57003,slice register; hold window of the return ports closed (432 endpoints)
 r08,9e744f9,detailed route (stopped in iteration 4),0.00017,0.000,-0.029 at global route (FF),0,98 (after iteration 3),6789,57674,return port register; shift hold 163 SS and 274 FF endpoints
 r09,72289d3,sign-off (zdec and zdec-shift),-0.0228,-0.0954,-0.0504 (capture SS),0,0 (router); signoff drc passed,9188,57674,ring balanced below the muxes; both signoff runs fail slack clocks electrical and (func) ir; chain simulation passes
+r10,dee15ba,sign-off (zdec and zdec-shift; ECO tried out of the chain),-0.0228,-0.0954,-0.0363 (capture and shift FF),0,0 (router); signoff drc passed,9188,57674,capture hold between groups dropped; make signoff end to end; ECO route clean but func setup -0.1198 and hold -0.0686 so not in the chain

@@ -13,10 +13,10 @@ zdec,bench_workload_start_ns,939
 zdec,cell_area_um2,9187.62
 zdec,core_area_um2,44607.8
 zdec,die_area_um2,46489.7
-zdec,excepted_endpoints,332
-zdec,exceptions,15
+zdec,excepted_endpoints,29913
+zdec,exceptions,19
 zdec,hit_samples_per_evaluator_kcycle,1000
-zdec,hold_slack_ns,-0.050423
+zdec,hold_slack_ns,-0.036335
 zdec,max_delays_ns,1
 zdec,period_ns,1
 zdec,power_mw,48.5167
@@ -38,10 +38,10 @@ zdec-shift,bench_workload_start_ns,939
 zdec-shift,cell_area_um2,9187.62
 zdec-shift,core_area_um2,44607.8
 zdec-shift,die_area_um2,46489.7
-zdec-shift,excepted_endpoints,332
-zdec-shift,exceptions,15
+zdec-shift,excepted_endpoints,29913
+zdec-shift,exceptions,19
 zdec-shift,hit_samples_per_evaluator_kcycle,1000
-zdec-shift,hold_slack_ns,-0.050423
+zdec-shift,hold_slack_ns,-0.036335
 zdec-shift,max_delays_ns,1
 zdec-shift,period_ns,1
 zdec-shift,power_mw,14.3396

@@ -8,12 +8,13 @@ with about 58,000 cells after synthesis and 14 SRAM macros.
 
 ![Routed zdec](runs/images/zdec_final.png)
 
-The design is **not signed off**. Run r09 took the frozen RTL to a clean detailed route, the final database, the GDS
-and the hand-off views, and both full `signoff` runs completed. `zdec` failed five checks and `zdec-shift` four, each
-listed with its figure and cause in `signoff/pending`. Setup misses by 23 ps on 10 paths, hold misses in every mode
-(by 50 ps on up to 1,306 endpoints in capture), 79 clock pins and 64 data pins break the slew limits, and static IR
-drop in the func workload is 4.1% against 2.4%. Every other check passed, among them the bench and gate-level runs,
-equivalence, crossings, LVS, DRC, routing, power and the grid.
+The design is **not signed off**. Run r10 ran `make signoff` from end to end: from the detailed route of r09 to
+fill, the final database, the GDS, the hand-off views, both full `signoff` runs and our own checks. `zdec` is OPEN
+with 25 checks passed and four open, each listed with its figure and cause in `signoff/pending`. Setup misses by 23 ps
+on 10 paths, hold misses by 36 ps in capture and shift (the ring crossing into group 3) and by 14 ps on one port path
+in func, 79 clock pins and 64 data pins break the slew limits, and static IR drop in the func workload is 4.1%
+against 2.4%. `zdec-shift` failed only on a pending row that matched nothing in its run, now keyed to `zdec` alone.
+The routed timing ECO (`make eco`) routed clean in r10, but left func timing worse, so it is not in the chain.
 The specification is in `doc/` (start with `doc/plan.rst`), and the runs are recorded in `runs/`.
 
 ## RTL freeze
@@ -35,16 +36,16 @@ reason from a report, a review finding or a failing test.
 | Utilization at floorplan | 47% | 47.00% | r08 |
 | Outline | 3:2, long edges east and west | 172.10 x 259.20 um core (1.51) | r08 |
 | Placed setup at SS | within about 50 ps of 1.0 ns | met, worst slack +6.6 ps with ideal clocks | r08 |
-| SLVT share | at most 32% of cells | 2.06% on the final database | r09 |
+| SLVT share | at most 32% of cells | 2.06% on the final database | r10 |
 | Group clock trees in func | balanced | means within 11.9 ps at SS and 18.7 ps at FF on the final database | r09 |
 | Ring tree in the test modes | balanced to group 3 below the muxes | 283.4 against 288.7 ps at SS after global route | r09 |
 | Routing | global route without overflow, detailed route clean | no overflow; detailed route clean (no marker, no antenna violation) | r09 |
-| Setup in every mode, SS and FF, extracted | no violation | -22.8 ps on 10 endpoints (func, SS) | r09 `signoff` |
-| Hold in every mode, SS and FF, extracted | no violation | func -13.6 ps (1 to 4 endpoints), capture -50.4 ps (596 to 1,306), shift -36.3 ps (97 to 118) | r09 `signoff` |
-| Clock pin slew at TT | at most 60 ps | 109.6 ps, 79 of 8,130 pins over | r09 `signoff` |
-| Static IR drop per rail | 2.4% at the workload's power | func 4.12% VSS and 3.84% VDD (estimate); shift passes | r09 `signoff` |
-| Hold in shift at each group hop | no violation | every hop between groups met at SS and FF (at least 1,199 ps); inside groups -36.3 ps at FF on 115 endpoints of group 3 | r09 |
-| Chain simulation | passes on the final netlist | passes: 16 chains of 508 or 509 flops, 8,130 bits loaded, captured and unloaded with no mismatch | r09 |
+| Setup in every mode, SS and FF, extracted | no violation | -22.8 ps on 10 endpoints (func, SS) | r10 `signoff` |
+| Hold in every mode, SS and FF, extracted | no violation | func -13.6 ps (1 to 4 endpoints), capture -36.3 ps (97 to 118), shift -36.3 ps (97 to 118) | r10 `signoff` |
+| Clock pin slew at TT | at most 60 ps | 109.6 ps, 79 of 8,130 pins over | r10 `signoff` |
+| Static IR drop per rail | 2.4% at the workload's power | func 4.12% VSS and 3.84% VDD (estimate); shift passes | r10 `signoff` |
+| Hold in shift at each group hop | no violation | every hop between groups met at SS and FF (at least 1,199.6 ps); inside groups -36.3 ps at FF on 115 endpoints of group 3 | r10 |
+| Chain simulation | passes on the final netlist | passes: 16 chains of 508 or 509 flops, 8,130 bits loaded, captured and unloaded with no mismatch | r10 |
 | Four-state reset simulation | no control output unknown after reset | passes | CI |
 | Coverage | 90% of lines and branches | 100% of both (in CI) | CI |
 
@@ -70,9 +71,9 @@ The project needs the installed `signoff` command (the sign-off tool; `signoff h
 | `make signoff` | everything above from a clean checkout, then both `signoff` runs side by side and our own checks: the floorplan check, SLVT share, shift-mode hold by hop at SS and FF, the chain simulation on the final netlist and the four-state reset check |
 | `make signoff-own` | our own checks alone on the final database, with the verdict of the last two `signoff` runs from their status files |
 
-`make signoff` ran for r09 from the routed database on, but in three pieces after two faults of its recipe, now
-fixed (see `runs/r09-full-pass.rst`). Its two `signoff` runs took about an hour side by side on six cores each. Through global route the flow takes about 1.5 hours on 14 threads, and detailed routing two hours
-with a peak of 33 GB. `build/` holds every result and is never committed. It may be a link to a folder elsewhere.
+`make signoff` ran uninterrupted for r10, from the routed database on, in 72 minutes on 12 cores (see
+`runs/r10-eco.rst`); its two `signoff` runs took about 55 minutes side by side on six cores each. Through global route
+the flow takes about 1.5 hours on 14 threads, and detailed routing two hours with a peak of 33 GB. `build/` holds every result and is never committed. It may be a link to a folder elsewhere.
 
 ## Own checks
 
