@@ -101,3 +101,11 @@ max = 8.08
 figure = "bench_evaluators"
 min = 8
 max = 16
+
+# The outline, fixed at RTL freeze: 47% utilization of the frozen netlist and
+# its macros gives a 172.10 x 259.20 um core, and the die adds 2.16 um on
+# every side (176.42 x 263.52 um).
+
+[[goal]]
+figure = "die_area_um2"
+max = 46500
