@@ -49,8 +49,9 @@ set tap_distance 25
 
 # Power grid: bumps at 50 um pitch, the first half a pitch from the core's lower-left corner
 set bump_pitch 50.0
-set bump_strap_width 1.6
-set bump_strap_spacing 3.2
+set upper_strap_width 1.6
+set upper_strap_pitch 10.0
+set grid_macro_halo 1.0
 set bump_footprint 20.0
 
 # Routing

@@ -32,7 +32,7 @@ set straps(VDD) [m9_straps VDD]
 set straps(VSS) [m9_straps VSS]
 
 # The first bump sits half a pitch from the core's lower-left corner and carries VDD. Each bump feeds its net at
-# three points along the net's M9 strap inside the bump's footprint.
+# three points along every M9 strap of the net inside the bump's footprint.
 set footprint_half [expr { $bump_footprint / 2 }]
 set points(VDD) {}
 set points(VSS) {}
@@ -54,10 +54,9 @@ for {set row 0} {$core_y + ($row + 0.5) * $bump_pitch < $core_top} {incr row} {
         set y [expr { $bump_y + $offset }]
         if { $y > $y_min && $y < $y_max } {
           lappend points($net) [format {["M9", %.3f, %.3f]} $x $y]
-          set found 1
+          incr found
         }
       }
-      break
     }
     if { !$found } {
       error "no $net strap under the bump at $bump_x $bump_y"

@@ -1,4 +1,4 @@
-# Power grid: M1 and M2 rails, M5 to M7 straps, M8 and M9 straps under the bumps
+# Power grid: M1 and M2 rails, M5 to M7 straps, M8 and M9 meshes fed by the bumps
 
 source [file join [file dirname [info script]] common.tcl]
 
@@ -18,14 +18,17 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 1.0
 
-# Bump straps: a VSS and a VDD strap pass under every bump, centred on it, so
-# each bump of the checkerboard lands on its own net whatever its column. The
-# offset is to the first strap's centre.
-set bump_offset [expr { $bump_pitch / 2 - ($bump_strap_width + $bump_strap_spacing) / 2 }]
-add_pdn_stripe -grid core -layer M8 -width $bump_strap_width -spacing $bump_strap_spacing \
-  -pitch $bump_pitch -offset $bump_offset
-add_pdn_stripe -grid core -layer M9 -width $bump_strap_width -spacing $bump_strap_spacing \
-  -pitch $bump_pitch -offset $bump_offset
+# Upper meshes: VDD and VSS straps alternate every half pitch on M8 and M9
+# over the whole core, so the bump current spreads on the two thick layers
+# and not on M7. The pitch divides the bump pitch, and two straps of each net
+# pass under every bump's footprint whatever its column or row. The offset
+# is to the first strap's edge.
+set upper_spacing [expr { $upper_strap_pitch / 2 - $upper_strap_width }]
+set upper_offset [expr { fmod($bump_pitch / 2 - $upper_strap_pitch / 4, $upper_strap_pitch) - $upper_strap_width / 2 }]
+add_pdn_stripe -grid core -layer M8 -width $upper_strap_width -spacing $upper_spacing \
+  -pitch $upper_strap_pitch -offset $upper_offset
+add_pdn_stripe -grid core -layer M9 -width $upper_strap_width -spacing $upper_spacing \
+  -pitch $upper_strap_pitch -offset $upper_offset
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -44,8 +47,12 @@ foreach inst [[ord::get_db_block] getInsts] {
     lappend macro_masters [$master getName]
   }
 }
+# The core straps stop closer to the macros than the cells do. With the
+# placement halo, the first row above a macro and the short rows between the
+# west column and the metadata macro got no M5 strap, and their rails ran
+# 40 um to the next via stack.
 define_pdn_grid -name macros -macro -cells $macro_masters -voltage_domains CORE \
-  -halo [lrepeat 4 $macro_halo]
+  -halo [lrepeat 4 $grid_macro_halo]
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
