@@ -59,6 +59,86 @@ foreach inst $root_cells {
   $inst setPlacementStatus FIRM
 }
 
+# Clock gates split at the macro columns
+# Placement spreads some gated groups (the lanes' select and partial
+# registers) over both sides of a cache column. The tree under one gate then
+# puts its leaf buffers against the column's halo, far from the registers on
+# the other side. So each gate gets a clone for every side of a column that
+# holds its registers, and each gate moves to the centre of its registers.
+set columns {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    set box [$inst getBBox]
+    lappend columns [list [$box xMin] [$box xMax]]
+  }
+}
+set merged {}
+foreach column [lsort -integer -index 0 $columns] {
+  lassign $column low high
+  if { [llength $merged] > 0 && $low <= [lindex $merged end 1] } {
+    lset merged end 1 [expr { max($high, [lindex $merged end 1]) }]
+  } else {
+    lappend merged $column
+  }
+}
+set column_centres [lmap column $merged { expr { ([lindex $column 0] + [lindex $column 1]) / 2 } }]
+
+set gates {}
+foreach inst [$block getInsts] {
+  if { [string match ICG* [[$inst getMaster] getName]] } {
+    lappend gates $inst
+  }
+}
+set clones 0
+foreach gate $gates {
+  set sides [dict create]
+  foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
+    if { ![$load isInputSignal] } {
+      continue
+    }
+    lassign [$load getAvgXY] found x y
+    set side 0
+    foreach centre $column_centres {
+      if { $x > $centre } {
+        incr side
+      }
+    }
+    dict lappend sides $side $load
+  }
+  set counts [dict map { side loads } $sides { llength $loads }]
+  set first 1
+  foreach { side count } [lsort -integer -decreasing -stride 2 -index 1 $counts] {
+    set loads [dict get $sides $side]
+    if { $first } {
+      set target $gate
+      set first 0
+    } else {
+      set target [odb::dbInst_create $block [$gate getMaster] clock_gate_split_[incr clones]]
+      foreach pin {CLK ENA SE} {
+        [$target findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block clock_gate_split_${clones}_gclk]
+      [$target findITerm GCLK] connect $net
+      foreach load $loads {
+        $load disconnect
+        $load connect $net
+      }
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach load $loads {
+      lassign [$load getAvgXY] found x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    $target setLocation [expr { $sum_x / [llength $loads] }] [expr { $sum_y / [llength $loads] }]
+    $target setPlacementStatus PLACED
+  }
+}
+global_connect
+detailed_placement
+puts "[llength $gates] clock gates, $clones clones at the macro columns"
+
 # Macro clock pins leave the clock nets until the register tree is built.
 # Otherwise the tree builder gives the macros a tree of their own, balanced
 # apart from the registers'.
@@ -79,6 +159,47 @@ if { [llength $macro_clocks] == 0 } {
   error "no macro clock pin was found on a clock net"
 }
 
+# The tree net, below a root and through buffers only, whose clock would
+# arrive nearest the target at a pin at x y. The allowance for the wire to
+# the pin, another 25 ps at 100 um that grows with the square of the
+# distance, was fitted at the slow corner on the first placed design. Nets
+# that drive a macro or are in skip are passed over.
+proc nearest_tree_net { root target pin_x pin_y allowance skip } {
+  global buffer_masters dbu
+  sta::find_timing
+  set feed $root
+  set best_error {}
+  set nets [list $root]
+  while { [llength $nets] > 0 } {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    set drives_macro 0
+    foreach load [$net getITerms] {
+      set inst [$load getInst]
+      if { [$load isInputSignal] && [lsearch -exact $buffer_masters [[$inst getMaster] getName]] >= 0 } {
+        lappend nets [[$inst getFirstOutput] getNet]
+      }
+      if { [[$inst getMaster] isBlock] } {
+        set drives_macro 1
+      }
+    }
+    if { $drives_macro || [lsearch -exact $skip $net] >= 0 } {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    set pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+    lassign [clock_arrival $pin SS] clock arrival
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set distance [expr { (abs($driver_x - $pin_x) + abs($driver_y - $pin_y)) / double($dbu) }]
+    set error [expr { abs($arrival + $allowance + 0.0025 * $distance * $distance - $target) }]
+    if { $best_error eq {} || $error < $best_error } {
+      set feed $net
+      set best_error $error
+    }
+  }
+  list $feed $best_error
+}
+
 # Dummy loads are left out, because with two corners loaded the tree
 # builder finds no master for them (CTS-0118).
 clock_tree_synthesis \
@@ -89,12 +210,10 @@ clock_tree_synthesis \
   -repair_clock_nets
 
 # Each macro is clocked at its group's mean register arrival. It gets a
-# buffer of its own beside its clock pins, fed from the tree net whose
-# arrival, with an allowance for that buffer and the wire to it, comes
-# nearest that mean. The allowance, 45 ps and another 25 ps at 100 um that
-# grows with the square of the distance, was fitted at the slow corner on
-# the first placed design. Only buffers are followed down the tree, so a
-# gated clock stays gated, and no net takes more than two macros.
+# buffer of its own beside its clock pins (45 ps with its input wire), fed
+# from the tree net that comes nearest that mean. Only buffers are followed
+# down the tree, so a gated clock stays gated, and no net takes more than two
+# macros.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set buffer_masters {}
@@ -118,37 +237,8 @@ dict for { macro pins } $macro_pins {
   }
   set target [dict get $targets $root]
 
-  sta::find_timing
-  set feed $root
-  set best_error {}
-  set nets [list $root]
-  while { [llength $nets] > 0 } {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    set drives_macro 0
-    foreach load [$net getITerms] {
-      set inst [$load getInst]
-      if { [$load isInputSignal] && [lsearch -exact $buffer_masters [[$inst getMaster] getName]] >= 0 } {
-        lappend nets [[$inst getFirstOutput] getNet]
-      }
-      if { [[$inst getMaster] isBlock] } {
-        set drives_macro 1
-      }
-    }
-    set driver [$net getFirstOutput]
-    if { $drives_macro || ([dict exists $feeds $net] && [dict get $feeds $net] >= 2) } {
-      continue
-    }
-    set pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
-    lassign [clock_arrival $pin SS] clock arrival
-    lassign [$driver getAvgXY] found driver_x driver_y
-    set distance [expr { (abs($driver_x - $pin_x) + abs($driver_y - $pin_y)) / double($dbu) }]
-    set error [expr { abs($arrival + 45.0 + 0.0025 * $distance * $distance - $target) }]
-    if { $best_error eq {} || $error < $best_error } {
-      set feed $net
-      set best_error $error
-    }
-  }
+  set full [lmap { net count } $feeds { if { $count >= 2 } { set net } else { continue } }]
+  lassign [nearest_tree_net $root $target $pin_x $pin_y 45.0 $full] feed best_error
 
   dict incr feeds $feed
   set loads {}
@@ -169,6 +259,120 @@ dict for { macro pins } $macro_pins {
 # arrivals apart.
 balance_group_means placement
 detailed_placement
+
+# Port registers near the mean arrival
+# Port budgets count from the mean register arrival of clk, so a port
+# register clocked far from it loses hold (inputs, when late) or setup
+# margin. Each ungated one more than 20 ps off is moved to the tree net of
+# its own group that comes nearest the mean, within 60 um and with at most
+# eight such registers a net. Gated ones keep their gate's tree.
+set group_roots {}
+set clk_sinks {}
+foreach root [lindex [clock_roots] 1] {
+  set sinks [clock_sinks $root]
+  if { [lindex [mean_arrival $sinks SS] 0] eq "clk" } {
+    lappend group_roots $root
+    foreach pin $sinks {
+      if { ![[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock] } {
+        lappend clk_sinks $pin
+      }
+    }
+  }
+}
+set target [lindex [mean_arrival $clk_sinks SS] 1]
+
+# Registers reached from a data port through logic: forward from the inputs,
+# backward from the outputs
+set port_registers {}
+set visited [dict create]
+set nets {}
+foreach port [get_ports {tex_req_valid tex_req_data* smp_ready mem_req_ready mem_rsp_*}] {
+  lappend nets [list [[$block findBTerm [get_full_name $port]] getNet] forward]
+}
+foreach port [get_ports {tex_req_ready smp_valid smp_data* mem_req_valid mem_req_addr* mem_req_id*}] {
+  lappend nets [list [[$block findBTerm [get_full_name $port]] getNet] backward]
+}
+while { [llength $nets] > 0 } {
+  lassign [lindex $nets 0] net direction
+  set nets [lrange $nets 1 end]
+  if { $net eq "NULL" || [dict exists $visited $net,$direction] } {
+    continue
+  }
+  dict set visited $net,$direction 1
+  if { $direction eq "forward" } {
+    set steps [lmap iterm [$net getITerms] { if { [$iterm isInputSignal] } { set iterm } else { continue } }]
+  } else {
+    set steps [lsearch -all -inline -not [list [$net getFirstOutput]] NULL]
+  }
+  foreach iterm $steps {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if { [regexp {^(SDF|DFF)} [$master getName]] } {
+      lappend port_registers [$inst getName]
+    } elseif { ![$master isSequential] && ![$master isBlock] } {
+      foreach other [$inst getITerms] {
+        if { $direction eq "forward" && [$other isOutputSignal] } {
+          lappend nets [list [$other getNet] forward]
+        } elseif { $direction eq "backward" && [$other isInputSignal] } {
+          lappend nets [list [$other getNet] backward]
+        }
+      }
+    }
+  }
+}
+set port_registers [lsort -unique $port_registers]
+set root_of [dict create]
+foreach root $group_roots {
+  set nets [list $root]
+  while { [llength $nets] > 0 } {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    dict set root_of $net $root
+    foreach load [$net getITerms] {
+      set inst [$load getInst]
+      if { [$load isInputSignal] && [lsearch -exact $buffer_masters [[$inst getMaster] getName]] >= 0 } {
+        lappend nets [[$inst getFirstOutput] getNet]
+      }
+    }
+  }
+}
+set moved 0
+set gated 0
+set added [dict create]
+foreach name $port_registers {
+  set inst [$block findInst $name]
+  set clock_pin [$inst findITerm CLK]
+  set pin [get_pins $name/CLK]
+  sta::find_timing
+  lassign [clock_arrival $pin SS] clock arrival
+  if { $clock ne "clk" || abs($arrival - $target) <= 20.0 } {
+    continue
+  }
+  if { ![dict exists $root_of [$clock_pin getNet]] } {
+    incr gated
+    continue
+  }
+  lassign [$clock_pin getAvgXY] found pin_x pin_y
+  set skip {}
+  foreach net [dict keys $root_of] {
+    lassign [[$net getFirstOutput] getAvgXY] found x y
+    if { (abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu) > 60.0
+         || ([dict exists $added $net] && [dict get $added $net] >= 8) } {
+      lappend skip $net
+    }
+  }
+  lassign [nearest_tree_net [dict get $root_of [$clock_pin getNet]] $target $pin_x $pin_y 5.0 $skip] feed error
+  if { $error < abs($arrival - $target) - 5.0 } {
+    disconnect_pin [get_nets -of_objects $pin] $pin
+    connect_pin [get_nets [$feed getName]] $pin
+    dict incr added $feed
+    incr moved
+    puts [format "%s from %.1f ps to about %.1f ps off the mean on %s" $name [expr { $arrival - $target }] $error [$feed getName]]
+  }
+}
+estimate_parasitics -placement
+puts [format "port registers: %d, %d moved, %d gated and left; clk mean at SS %.1f ps" \
+  [llength $port_registers] $moved $gated $target]
 
 # Port budgets from the real arrivals, then repair at both corners
 read_clocked_constraints

@@ -1,4 +1,4 @@
-# Hold on the chain hops in the shift mode, on global-route parasitics
+# Hold on the chain hops and ring crossings in the shift mode, on global-route parasitics
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] clocked.tcl]
@@ -39,19 +39,36 @@ set_propagated_clock [all_clocks]
 # one a round. A scan input carries only the chain, and shift runs at 5 ns,
 # so the delay costs no functional path. Four rounds at most: ten left 36
 # pins short and their stacks of buffers overflowed the global route.
+#
+# In the test modes the ring flops run on scan_clk3 beside group 3, so the
+# ring crossings, which func bounds by 1 ns and never checks for hold, get a
+# hold check here and in capture. Their data pins get buffers too, while
+# their setup slack in shift keeps a reserve. Func times these paths against
+# the 1 ns bound only.
 global_route -start_incremental
 set mend_cell BUFx2_ASAP7_75t_L
+set setup_reserve 25.0
 set mended 0
 for { set round 1 } { $round <= 4 } { incr round } {
   estimate_parasitics -global_routing
   set names {}
+  set crossings {}
   foreach corner {SS FF} {
     foreach path [find_timing_paths -path_delay min -scenes $corner -group_path_count 100000 \
                     -endpoint_path_count 1 -slack_max 0.0] {
       set name [get_full_name [get_property $path endpoint]]
+      set start [get_full_name [get_property $path startpoint]]
       if { [string match */SI $name] } {
         lappend names $name
+      } elseif { [string match u_ring.* $start] != [string match u_ring.* $name] } {
+        lappend crossings $name
       }
+    }
+  }
+  foreach name [lsort -unique $crossings] {
+    set setup [find_timing_paths -path_delay max -scenes SS -to [get_pins $name]]
+    if { [llength $setup] > 0 && [get_property [lindex $setup 0] slack] > $setup_reserve } {
+      lappend names $name
     }
   }
   set names [lsort -unique $names]
@@ -64,9 +81,9 @@ for { set round 1 } { $round <= 4 } { incr round } {
       -buffer_name hold_chain -net_name hold_chain
   }
   incr mended [llength $names]
-  puts "round $round: [llength $names] scan inputs"
+  puts "round $round: [llength $names] scan inputs and crossing pins"
 }
-puts "$mended buffers inserted at scan inputs"
+puts "$mended buffers inserted at scan inputs and crossing pins"
 detailed_placement
 # Any overflow that the incremental route leaves goes to the detailed router
 # (with -allow_congestion no congestion report is written). Run r08 reported
