@@ -1,4 +1,4 @@
-# Clock tree to GDS, and the hand-off views, after the placement of mk/flow.mk
+# Clock tree to GDS, after the placement of mk/flow.mk
 
 ROUTE_CLOCKED = flow/scripts/clocked.tcl $(FLOW_SDC)
 
@@ -52,45 +52,7 @@ $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final_gds.stamp $(FLOW_BUILD)/6_final
 	! grep -q '^\[ERROR\]' $(FLOW_BUILD)/logs/6_final_gds.log
 	mv -f $(@:.gds=.tmp.gds) $@
 
-# Hand-off views
-# The Liberty views are written one corner a session, from the flow SDC
-# without set_driving_cell: with several corners loaded every view takes the
-# slow clock-to-output, and a driving cell on the clock port would be counted
-# into every arc.
-HANDOFF = $(BUILD)/handoff
-HANDOFF_CORNERS = SS TT FF
-
-$(FLOW_BUILD)/views.stamp: FORCE
-	$(call flow_stamp,flow/scripts/handoff.tcl $(FLOW_COMMON) $(ROUTE_CLOCKED),$(shell openroad -version))
-
-$(FLOW_BUILD)/views.sdc: $(FLOW_SDC)
-	grep -v '^set_driving_cell' $< > $@
-	! grep -q set_driving_cell $@
-
-$(HANDOFF)/zdec_%.lib: $(FLOW_BUILD)/views.stamp $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/views.sdc
-	@mkdir -p $(HANDOFF)
-	HANDOFF_CORNER=$* HANDOFF_DIR=$(abspath $(HANDOFF)) FLOW_BUILD=$(abspath $(FLOW_BUILD)) \
-	  FLOW_SDC=$(abspath $(FLOW_BUILD)/views.sdc) $(FLOW_TIME) openroad -no_init -threads $(THREADS) -exit \
-	  flow/scripts/handoff.tcl > $(FLOW_BUILD)/logs/handoff_$*.log 2>&1 \
-	  || { tail -40 $(FLOW_BUILD)/logs/handoff_$*.log; exit 1; }
-
-$(HANDOFF)/zdec.lef: $(HANDOFF)/zdec_SS.lib
-
-$(HANDOFF)/zdec.gds: $(FLOW_BUILD)/6_final.gds
-	@mkdir -p $(HANDOFF)
-	cp $< $@
-
-$(HANDOFF)/zdec.v $(HANDOFF)/zdec.spef: $(HANDOFF)/zdec.%: $(FLOW_BUILD)/6_final.odb
-	@mkdir -p $(HANDOFF)
-	cp $(FLOW_BUILD)/6_final.$* $@
-
-# The mode constraints source the flow and test SDC beside them, so all five travel together.
-$(HANDOFF)/constraints: $(wildcard constraints/*.sdc)
-	@mkdir -p $@
-	cp $^ $@/
-	touch $@
-
-.PHONY: cts route eco final gds handoff
+.PHONY: cts route eco final gds
 
 cts: $(FLOW_BUILD)/4_cts.odb
 
@@ -101,6 +63,3 @@ route: $(FLOW_BUILD)/5_2_route.odb
 final: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/reports/6_final.png
 
 gds: $(FLOW_BUILD)/6_final.gds
-
-handoff: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/zdec_$(corner).lib) $(HANDOFF)/zdec.lef \
-  $(HANDOFF)/zdec.gds $(HANDOFF)/zdec.v $(HANDOFF)/zdec.spef $(HANDOFF)/constraints
