@@ -66,7 +66,10 @@ second review of the revised plan. A finding counts as covered once its test or 
        while the decoder cannot write, so beats are dropped or the fill hangs.
      - Release also needs a registered credit for the decoder's two-beat buffer. Fill writes and the bypass stall with
        H4.
-     - ``test=backpressure``, with an assertion that no buffer read issues while the decoder buffer is full
+     - ``test=backpressure``, where a raw miss behind 4 to 12 hits under a stall of ``smp_ready``, and the long
+       stretches of ``smp_ready`` low, leave the fully arrived miss waiting at the decoder credit. The assertions
+       ``no_read_while_decoder_full`` in ``zdec_reorder`` and ``no_buffer_overflow`` in ``zdec_decoder`` check
+       every cycle.
    * - DR-8
      - medium
      - A blocking metadata miss idles the memory port for a round trip, so new tiles with cold metadata take 4 to 8

@@ -39,6 +39,7 @@ module zdec_tb;
   localparam bit [7:0] OP_SHIFT = 8'h0F;
   localparam bit [7:0] OP_WAIT_RING = 8'h10;
   localparam bit [7:0] OP_MARK = 8'h11;
+  localparam bit [7:0] OP_SCAN_CLOCKS = 8'h12;
 
   localparam int FLAG_KNOWN = 0;
   localparam int FLAG_DROPPED = 1;
@@ -59,10 +60,12 @@ module zdec_tb;
   // Clocks, resets and test inputs
 
   real period_ns = 1.0;
+  real functional_period_ns = 1.0;
   bit clk = 1'b0;
   bit ring_clk = 1'b0;
   bit [3:0] scan_clk = 4'd0;
   bit clocks_run = 1'b1;
+  bit scan_clocked = 1'b0;
   bit rst_n = 1'b0;
   bit ring_rst_n = 1'b0;
   bit test_mode = 1'b0;
@@ -90,8 +93,9 @@ module zdec_tb;
   logic [47:0] ring_out_data;
   logic [15:0] scan_out;
 
+  // With scan_clocked the bench's clk drives all four scan clocks together and the clk port rests low
   zdec dut (
-    .clk(clk),
+    .clk(clk && !scan_clocked),
     .rst_n(rst_n),
     .ring_clk(ring_clk),
     .ring_rst_n(ring_rst_n),
@@ -114,10 +118,10 @@ module zdec_tb;
     .ring_out_data(ring_out_data),
     .test_mode(test_mode),
     .scan_en(scan_en),
-    .scan_clk0(scan_clk[0]),
-    .scan_clk1(scan_clk[1]),
-    .scan_clk2(scan_clk[2]),
-    .scan_clk3(scan_clk[3]),
+    .scan_clk0(scan_clk[0] || (scan_clocked && clk)),
+    .scan_clk1(scan_clk[1] || (scan_clocked && clk)),
+    .scan_clk2(scan_clk[2] || (scan_clocked && clk)),
+    .scan_clk3(scan_clk[3] || (scan_clocked && clk)),
     .scan_in(scan_in),
     .scan_out(scan_out)
   );
@@ -760,6 +764,20 @@ module zdec_tb;
     ring_checks_on = 1'b1;
   endtask
 
+  // With test_mode high and scan_en low, the four scan clocks pulsed together at the scan period take the place
+  // of clk and ring_clk. Every clock stops low around the change of test_mode, so that no group sees a short
+  // pulse and every flop keeps its state.
+  task automatic scan_clocks(bit enter);
+    clocks_run = 1'b0;
+    #(2 * SCAN_PERIOD_NS);
+    test_mode = enter;
+    scan_clocked = enter;
+    period_ns = enter ? SCAN_PERIOD_NS : functional_period_ns;
+    #(SCAN_PERIOD_NS);
+    clocks_run = 1'b1;
+    @(posedge clk);
+  endtask
+
   // Figures
 
   task automatic report_figures();
@@ -887,6 +905,8 @@ module zdec_tb;
           shift(int'(a[15:0]));
         OP_WAIT_RING:
           repeat (int'(a[7:0])) @(posedge ring_clk);
+        OP_SCAN_CLOCKS:
+          scan_clocks(a[0]);
         OP_MARK:
           if (a[0])
             $display("FIGURE workload_start_ns %0d", int'($realtime));
@@ -902,6 +922,8 @@ module zdec_tb;
 
   initial begin
     automatic int seed = 1;
+    automatic int raw_share = 0;
+    automatic string program_name;
     automatic real limit_ns = 2000000.0;
     scoreboard = new;
     void'($value$plusargs("test=%s", test_name));
@@ -910,6 +932,7 @@ module zdec_tb;
       trace_to = trace_from + 200;
     void'($value$plusargs("trace_to=%d", trace_to));
     void'($value$plusargs("period_ns=%f", period_ns));
+    functional_period_ns = period_ns;
     if ($value$plusargs("seed=%d", seed))
       $display("seed %0d", seed);
     void'($urandom(seed));
@@ -936,12 +959,16 @@ module zdec_tb;
     foreach (image_words[i])
       if (image_words[i][291:288] != 4'd0)
         image[image_words[i][287:256]] = image_words[i][255:0];
-    $readmemh({"tests/cases/", test_name, ".hex"}, program_words);
+    // Other mixes of the workload come as their own programs
+    program_name = test_name;
+    if ($value$plusargs("raw_share=%d", raw_share))
+      program_name = $sformatf("%s_share_%0d", test_name, raw_share);
+    $readmemh({"tests/cases/", program_name, ".hex"}, program_words);
     if (image.num() == 0 || program_words[0] == '0) begin
-      $display("BENCH FAIL: no memory image or no program for test %s", test_name);
+      $display("BENCH FAIL: no memory image or no program %s", program_name);
       $finish;
     end
-    $display("test %s, clk period %.3f ns", test_name, period_ns);
+    $display("test %s, clk period %.3f ns", program_name, period_ns);
 
     fork
       begin

@@ -32,6 +32,7 @@ MEASURE = 0x0E
 SHIFT = 0x0F
 WAIT_RING = 0x10
 MARK = 0x11
+SCAN_CLOCKS = 0x12
 
 # Request flags in a[51:48]
 KNOWN = 1
@@ -57,6 +58,12 @@ META_COMPRESSED = 0x08100000
 META_WORKLOAD = 0x08300000
 META_HASH = 0x0C000000
 TABLE_TILES = 4096
+
+# The functional power workload has one raw-tile miss in WORKLOAD_SHARE requests, the mix with the most power of
+# those we measured. The other mixes are written as workload_share_N programs, which the bench runs for
+# +test=workload +raw_share=N.
+WORKLOAD_SHARE = 16
+WORKLOAD_MIXES = (4, 8)
 
 
 def metadata_table(base, format_of, rng):
@@ -223,19 +230,19 @@ def prologue(stream, surface, meta, control, latency=(41, 48)):
     stream.configure(surface, meta, control)
 
 
-def workload(memory):
-    stream = Stream("workload", memory, 11)
+def workload(memory, share=WORKLOAD_SHARE, name="workload"):
+    stream = Stream(name, memory, 11)
     prologue(stream, SURFACE_A, META_WORKLOAD, 3)
     stream.comment("compressed tiles kept in lines 32 to 63")
     for tile in range(32, 64):
         stream.request(tile, 0)
     stream.quiet()
-    stream.comment("one raw miss to seven hits")
+    stream.comment(f"one raw miss to {share - 1} hits")
     stream.op(MARK, 1)
     fresh = [64 * k + j for k in range(1, 40) for j in range(32)]
     for tile in fresh[:300]:
         stream.request(tile)
-        for _ in range(7):
+        for _ in range(share - 1):
             stream.request(stream.random.randrange(32, 64))
     stream.quiet()
     stream.op(MARK, 0)
@@ -313,6 +320,17 @@ def shift(memory):
     stream.quiet()
     prologue(stream, SURFACE_B, META_RAW, 3)
     mixed_requests(stream, 200, list(range(96)))
+    stream.quiet()
+
+    stream.comment("requests with test_mode high and the four scan clocks pulsed together, then back on clk")
+    stream.configure(SURFACE_A, META_HASH, 3, flush=True)
+    stream.op(SCAN_CLOCKS, 1)
+    stream.ready(memory=80, sample=70, request=90)
+    mixed_requests(stream, 200, list(range(128)))
+    stream.quiet()
+    stream.ready()
+    stream.op(SCAN_CLOCKS, 0)
+    mixed_requests(stream, 60, list(range(128)))
     stream.quiet()
     return stream
 
@@ -673,6 +691,25 @@ def backpressure(memory):
         stream.op(SAMPLE_STALL, 25)
     stream.quiet()
     stream.ready()
+
+    # The hits fill the sample pipeline behind the stalled port, and with one of these counts the last of them
+    # is stuck at the queue head while all eight beats of the raw miss behind it arrive.
+    stream.comment("raw miss right behind a hit that the stalled samples keep at the queue head")
+    stream.write(zm.CONTROL, 0)
+    stream.quiet()
+    cached = list(range(64, 72))
+    for tile in cached:
+        stream.request(tile, 0)
+    stream.quiet()
+    fresh = iter(range(136, 200))
+    for hits in range(4, 13):
+        stream.op(SAMPLE_STALL, 80)
+        for hit in range(hits):
+            stream.request(cached[hit % len(cached)], hit % 4)
+        tile = next(fresh)
+        for block in range(4):
+            stream.request(tile, block)
+        stream.quiet()
     return stream
 
 
@@ -803,8 +840,9 @@ def main():
             file.write(f"1{address:08x}{image[address]:064x}\n")
 
     memory = zm.Memory(image)
-    for test in TESTS:
-        stream = test(memory)
+    streams = [test(memory) for test in TESTS]
+    streams += [workload(memory, share, f"workload_share_{share}") for share in WORKLOAD_MIXES]
+    for stream in streams:
         stream.save(arguments.out)
         print(f"{stream.name}: {stream.requests} requests, {len(stream.lines)} lines")
     return 0
