@@ -7,29 +7,42 @@ SIGNOFF_FINAL = $(abspath $(FLOW_BUILD))/6_final
 SHIFT_HOLD = SHIFT_DB=$(SIGNOFF_FINAL).odb SHIFT_SPEF=$(SIGNOFF_FINAL).spef \
   openroad -no_init -threads $(THREADS) -exit scripts/check_shift_hold.tcl
 
-.PHONY: signoff signoff-own signoff-func signoff-shift floorplan-final slvt-check shift-hold
+.PHONY: signoff signoff-own signoff-verdict signoff-func signoff-shift floorplan-final slvt-check shift-hold
 
-# Every step runs even after an earlier one fails, with its output in a log of its own. The two sign-off
-# runs go side by side, each with half the cores. The recipe shell stops at the first failing command, so each
-# step's status is caught with ||.
+# Every step runs even after an earlier one fails, with its output in a log of its own and its status in a file
+# beside it. The two sign-off runs go side by side, each with half the cores, and our own checks run one after
+# another beside them on two threads. The recipe shell stops at the first failing command, so each step's status
+# is caught with ||.
+SIGNOFF_OWN_STEPS = $(filter-out signoff-func signoff-shift,$(SIGNOFF_STEPS))
+
 signoff: gds handoff bumps macro-power-views
 	@mkdir -p $(SIGNOFF_LOGS)
+	@rm -f $(SIGNOFF_LOGS)/*.status
 	@for step in signoff-func signoff-shift; do \
 	  ( status=0; $(MAKE) --no-print-directory $$step SIGNOFF_CORES=$$(( $(SIGNOFF_CORES) / 2 )) \
 	      > $(SIGNOFF_LOGS)/$$step.log 2>&1 || status=$$?; echo $$status > $(SIGNOFF_LOGS)/$$step.status ) & \
-	done; wait
-	@$(MAKE) --no-print-directory signoff-own
+	done; \
+	( for step in $(SIGNOFF_OWN_STEPS); do \
+	    status=0; $(MAKE) --no-print-directory $$step THREADS=2 > $(SIGNOFF_LOGS)/$$step.log 2>&1 || status=$$?; \
+	    echo $$status > $(SIGNOFF_LOGS)/$$step.status; \
+	  done ) & \
+	wait
+	@$(MAKE) --no-print-directory signoff-verdict
 
-# Our own checks one after another, then the verdict of all steps, the sign-off runs' from their status files
+# Our own checks one after another, then the verdict of all steps
 signoff-own:
 	@mkdir -p $(SIGNOFF_LOGS)
+	@for step in $(SIGNOFF_OWN_STEPS); do \
+	  status=0; $(MAKE) --no-print-directory $$step > $(SIGNOFF_LOGS)/$$step.log 2>&1 || status=$$?; \
+	  echo $$status > $(SIGNOFF_LOGS)/$$step.status; \
+	done
+	@$(MAKE) --no-print-directory signoff-verdict
+
+# The verdict of every step from its status file; a step without one failed
+signoff-verdict:
 	@passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
-	  status=0; \
-	  case $$step in \
-	    signoff-func|signoff-shift) status=$$(cat $(SIGNOFF_LOGS)/$$step.status 2>/dev/null || echo missing) ;; \
-	    *) $(MAKE) --no-print-directory $$step > $(SIGNOFF_LOGS)/$$step.log 2>&1 || status=$$? ;; \
-	  esac; \
+	  status=$$(cat $(SIGNOFF_LOGS)/$$step.status 2>/dev/null || echo missing); \
 	  if [ "$$status" = 0 ]; then \
 	    echo "PASS  $$step"; passed=$$((passed + 1)); \
 	  else \
