@@ -260,12 +260,14 @@ dict for { macro pins } $macro_pins {
 balance_group_means placement
 detailed_placement
 
-# Port registers near the mean arrival
-# Port budgets count from the mean register arrival of clk, so a port
-# register clocked far from it loses hold (inputs, when late) or setup
-# margin. Each ungated one more than 20 ps off is moved to the tree net of
-# its own group that comes nearest the mean, within 60 um and with at most
-# eight such registers a net. Gated ones keep their gate's tree.
+# Input port registers near the mean arrival
+# Port budgets count from the mean register arrival of clk, and the inputs
+# have no minimum delay, so an input port register clocked late loses hold
+# that its setup slack can't always pay for. Late ungated ones, more than
+# 30 ps after the mean, move in clusters of up to eight within 20 um behind a
+# buffer of their own, fed from the tree net of their group that comes nearest
+# the mean, with at most three such buffers a net. A buffer with its wires and
+# eight flops takes about 30 ps at SS.
 set group_roots {}
 set clk_sinks {}
 foreach root [lindex [clock_roots] 1] {
@@ -281,46 +283,39 @@ foreach root [lindex [clock_roots] 1] {
 }
 set target [lindex [mean_arrival $clk_sinks SS] 1]
 
-# Registers reached from a data port through logic: forward from the inputs,
-# backward from the outputs
+# Registers reached from a data input through logic
 set port_registers {}
 set visited [dict create]
-set nets {}
-foreach port [get_ports {tex_req_valid tex_req_data* smp_ready mem_req_ready mem_rsp_*}] {
-  lappend nets [list [[$block findBTerm [get_full_name $port]] getNet] forward]
-}
-foreach port [get_ports {tex_req_ready smp_valid smp_data* mem_req_valid mem_req_addr* mem_req_id*}] {
-  lappend nets [list [[$block findBTerm [get_full_name $port]] getNet] backward]
-}
+set nets [lmap port [get_ports {tex_req_valid tex_req_data* smp_ready mem_req_ready mem_rsp_*}] {
+  [$block findBTerm [get_full_name $port]] getNet
+}]
 while { [llength $nets] > 0 } {
-  lassign [lindex $nets 0] net direction
+  set net [lindex $nets 0]
   set nets [lrange $nets 1 end]
-  if { $net eq "NULL" || [dict exists $visited $net,$direction] } {
+  if { $net eq "NULL" || [dict exists $visited $net] } {
     continue
   }
-  dict set visited $net,$direction 1
-  if { $direction eq "forward" } {
-    set steps [lmap iterm [$net getITerms] { if { [$iterm isInputSignal] } { set iterm } else { continue } }]
-  } else {
-    set steps [lsearch -all -inline -not [list [$net getFirstOutput]] NULL]
-  }
-  foreach iterm $steps {
+  dict set visited $net 1
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
     set inst [$iterm getInst]
     set master [$inst getMaster]
     if { [regexp {^(SDF|DFF)} [$master getName]] } {
-      lappend port_registers [$inst getName]
+      lappend port_registers $inst
     } elseif { ![$master isSequential] && ![$master isBlock] } {
       foreach other [$inst getITerms] {
-        if { $direction eq "forward" && [$other isOutputSignal] } {
-          lappend nets [list [$other getNet] forward]
-        } elseif { $direction eq "backward" && [$other isInputSignal] } {
-          lappend nets [list [$other getNet] backward]
+        if { [$other isOutputSignal] } {
+          lappend nets [$other getNet]
         }
       }
     }
   }
 }
 set port_registers [lsort -unique $port_registers]
+
+# Tree nets of each group, through buffers only
 set root_of [dict create]
 foreach root $group_roots {
   set nets [list $root]
@@ -336,43 +331,83 @@ foreach root $group_roots {
     }
   }
 }
-set moved 0
-set gated 0
-set added [dict create]
-foreach name $port_registers {
-  set inst [$block findInst $name]
+
+sta::find_timing
+set late {}
+foreach inst $port_registers {
   set clock_pin [$inst findITerm CLK]
-  set pin [get_pins $name/CLK]
-  sta::find_timing
-  lassign [clock_arrival $pin SS] clock arrival
-  if { $clock ne "clk" || abs($arrival - $target) <= 20.0 } {
-    continue
+  lassign [clock_arrival [get_pins [$inst getName]/CLK] SS] clock arrival
+  if { $clock eq "clk" && $arrival - $target > 30.0 && [dict exists $root_of [$clock_pin getNet]] } {
+    lappend late [list $inst $arrival]
   }
-  if { ![dict exists $root_of [$clock_pin getNet]] } {
-    incr gated
-    continue
+}
+
+set clusters 0
+set moved 0
+set port_feeds [dict create]
+while { [llength $late] > 0 } {
+  lassign [lindex $late 0] first
+  set root [dict get $root_of [[$first findITerm CLK] getNet]]
+  lassign [[$first findITerm CLK] getAvgXY] found first_x first_y
+  set members {}
+  set rest {}
+  foreach entry $late {
+    set inst [lindex $entry 0]
+    lassign [[$inst findITerm CLK] getAvgXY] found x y
+    if { [llength $members] < 8 && [dict get $root_of [[$inst findITerm CLK] getNet]] eq $root
+         && (abs($x - $first_x) + abs($y - $first_y)) / double($dbu) <= 20.0 } {
+      lappend members $entry
+    } else {
+      lappend rest $entry
+    }
   }
-  lassign [$clock_pin getAvgXY] found pin_x pin_y
+  set late $rest
+
+  set sum_x 0
+  set sum_y 0
+  set lateness 0.0
+  foreach entry $members {
+    lassign [[[lindex $entry 0] findITerm CLK] getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+    set lateness [expr { $lateness + [lindex $entry 1] - $target }]
+  }
+  set centre_x [expr { $sum_x / [llength $members] }]
+  set centre_y [expr { $sum_y / [llength $members] }]
+  set lateness [expr { $lateness / [llength $members] }]
   set skip {}
   foreach net [dict keys $root_of] {
     lassign [[$net getFirstOutput] getAvgXY] found x y
-    if { (abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu) > 60.0
-         || ([dict exists $added $net] && [dict get $added $net] >= 8) } {
+    if { (abs($x - $centre_x) + abs($y - $centre_y)) / double($dbu) > 60.0
+         || ([dict exists $port_feeds $net] && [dict get $port_feeds $net] >= 3) } {
       lappend skip $net
     }
   }
-  lassign [nearest_tree_net [dict get $root_of [$clock_pin getNet]] $target $pin_x $pin_y 5.0 $skip] feed error
-  if { $error < abs($arrival - $target) - 5.0 } {
+  lassign [nearest_tree_net $root $target $centre_x $centre_y 30.0 $skip] feed error
+  if { $error > $lateness - 5.0 } {
+    continue
+  }
+
+  set pins {}
+  foreach entry $members {
+    set pin [get_pins [[lindex $entry 0] getName]/CLK]
     disconnect_pin [get_nets -of_objects $pin] $pin
     connect_pin [get_nets [$feed getName]] $pin
-    dict incr added $feed
-    incr moved
-    puts [format "%s from %.1f ps to about %.1f ps off the mean on %s" $name [expr { $arrival - $target }] $error [$feed getName]]
+    lappend pins $pin
   }
+  estimate_parasitics -placement
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net [get_nets [$feed getName]] -load_pins $pins \
+    -location [list [expr { double($centre_x) / $dbu }] [expr { double($centre_y) / $dbu }]] \
+    -buffer_name clkbuf_port
+  dict incr port_feeds $feed
+  incr clusters
+  incr moved [llength $members]
+  puts [format "%d port registers %.1f ps late on average, now fed from %s (estimated %.1f ps off)" \
+    [llength $members] $lateness [$feed getName] $error]
 }
 estimate_parasitics -placement
-puts [format "port registers: %d, %d moved, %d gated and left; clk mean at SS %.1f ps" \
-  [llength $port_registers] $moved $gated $target]
+puts [format "input port registers: %d, %d moved behind %d buffers; clk mean at SS %.1f ps" \
+  [llength $port_registers] $moved $clusters $target]
 
 # Port budgets from the real arrivals, then repair at both corners
 read_clocked_constraints
