@@ -334,8 +334,9 @@ south  M5      ``test_mode``, ``scan_en``, ``scan_clk0`` to ``scan_clk3``, ``sca
 ====== ======= ===================================================================================== =====
 
 Signals route on M1 to M7, and M8 and M9 carry power only. The grid has M1 and M2 rails on the rows, M5 to M7 straps,
-and M8 and M9 straps under the bumps, with M5 straps over the macros' M4 power pins. Bumps sit over the block at
-50 um pitch, and the feed that the IR analysis assumes is stated in *ZDEC integration notes*.
+and M8 and M9 meshes over the whole core, with M5 straps over the macros' M4 power pins. Bumps sit over the block at
+50 um pitch, and the feed that the IR analysis assumes is stated in *ZDEC integration notes*. The grid is derived
+under Power and IR below.
 
 
 Timing budgets
@@ -410,6 +411,48 @@ The SRAM figures (2.5 mW for a 64x256, 1.0 mW for a 64x64 register file, 1.5 mW 
 carry placeholder power (1.345 pJ a clock edge and 129 uW of leakage, about 2.8 mW a macro at 1 GHz), so the power and
 IR analyses read run-time copies of the four views with their power groups removed and add the figures above with
 ``macro_mw``. Timing uses the views unchanged. Every result that includes SRAM power is therefore an estimate.
+
+The grid is sized from the functional workload, which drew 48.5 mW in run r10 (an estimate), so each rail carries
+69 mA at 0.7 V. The checkerboard gives VDD eight bumps and VSS seven, so one bump feeds up to 9.9 mA. At the
+workload's own power the limit is 2.4% of 0.7 V, 16.8 mV, which we share out as follows.
+
+=================================================== ======== ================================================
+Part of the path                                    Budget   Set by
+=================================================== ======== ================================================
+Spreading from the bump on M9 and M8                6 mV     strap width and pitch on M8 and M9
+V7 and M7 down to the M6 straps                     2 mV     M7 straps at 10.8 um, vias at every crossing
+M6, M5, the stacks and the rails                    5 mV     rows within 3 um of an M5 strap
+Margin                                              3.8 mV
+=================================================== ======== ================================================
+
+The first grid carried M8 and M9 only as one VDD and one VSS strap per 50 um, under the bumps. Run r10's drop, split
+by layer from the analysis's own segment currents (``scripts/ir_layers.py``), shows where that failed:
+
+================== ========= ============= ========= =============
+Drop in r10 (mV)   VDD worst VDD at a bump VSS worst VSS at a bump
+================== ========= ============= ========= =============
+M9 and V8          7.7       2.6           11.7      10.6
+M8 and V7          1.5       0.3           11.5      3.6
+M7 to M5           2.3       4.5           4.4       2.3
+Stacks and rails   15.4      0.4           1.2       0.6
+Total              26.8      7.8           28.8      17.1
+================== ========= ============= ========= =============
+
+The VSS worst cell sits on the east edge, 49 um from the last VSS strap on M9, so its current runs 40 um along one
+1.6 um strap on M8. M9 costs 10 mV even under a bump, because each bump fed a single strap and the 1.6 um strap carried
+the bump's whole current to the first M8 crossing. The VDD worst cell sits in the short rows between the west cache
+column and the metadata macro, where the macro halo removed every M5 strap over the rows, so its rail ran 43 um to
+the next stack.
+
+The grid therefore gets two changes. M8 and M9 each carry 1.6 um straps every 5 um, VDD and VSS alternating, over the
+whole core. Each net then has a strap every 10 um in both directions, 2.5 ohm a square where the bump straps gave
+12.5, and two straps of each net pass under every bump's 20 um footprint, so a bump feeds six points instead of three.
+A point feed into a sheet of resistance R drops about I R / 2 pi (ln(r / r0) - 1/2) out to radius r, which for
+9.9 mA, 2.5 ohm a square, r = 40 um and r0 = 8 um is 4.4 mV, inside the 6 mV share. The straps fill 32% of M8 and M9,
+which carry no signals, and the new vias land on the M7 straps that were already there, so the signal layers lose no
+track. The core straps also stop 1 um from a macro (``grid_macro_halo``) instead of at the 2 um placement halo, so
+every row beside a macro crosses an M5 strap. An estimate on run r11's placement (``scripts/ir_estimate.tcl``, with
+r10's cell powers, 42.0 mW) gave 5.1 mV on VDD and 6.1 mV on VSS, 0.84% and 1.01% when scaled to 48.5 mW.
 
 
 Verification and sign-off
