@@ -7,12 +7,12 @@ $(eval $(call flow_stage,5_1_groute,global_route,4_cts,$(ROUTE_CLOCKED) flow/scr
 $(eval $(call flow_stage,5_1_ports,port_hold,5_1_groute,$(ROUTE_CLOCKED) flow/scripts/test_ports.tcl flow/scripts/route_capacity.tcl))
 $(eval $(call flow_stage,5_1_shift,shift_hold,5_1_ports,$(ROUTE_CLOCKED) constraints/shift.sdc constraints/zdec_test.sdc flow/scripts/route_capacity.tcl))
 $(eval $(call flow_stage,5_2_route,detail_route,5_1_shift))
-# Timing ECO on the routed database: func repair on extracted wires, far
-# clock leaves, and hold in the capture mode listed by eco_test.tcl, then a
-# new detailed route. It is not in the chain to fill: its first complete run
-# (r10) left func timing worse than the route it started from.
+# Timing ECO on the routed database: func, hold and capture hold repairs on
+# extracted wires, then a detailed route of the nets they changed. 5_2_eco.odb
+# is the ECO's result when no timing, slew, capacitance or route class got
+# worse than in 5_2_route, and a copy of 5_2_route otherwise.
 ECO_INPUTS = $(ROUTE_CLOCKED) flow/scripts/test_ports.tcl flow/scripts/eco_mend.tcl flow/scripts/eco_test.tcl \
-  constraints/capture.sdc constraints/zdec_test.sdc
+  constraints/capture.sdc constraints/shift.sdc constraints/zdec_test.sdc
 $(eval $(call flow_stage,5_2_eco_place,eco,5_2_route,$(ECO_INPUTS) flow/scripts/route_capacity.tcl flow/scripts/net_names.tcl))
 $(eval $(call flow_stage,5_2_eco,eco_route,5_2_eco_place,$(ECO_INPUTS)))
 $(eval $(call flow_stage,5_3_fill,fill,5_2_route,flow/scripts/net_names.tcl))

@@ -1,6 +1,5 @@
-# Timing ECO on the routed database, with parasitics extracted from its wires:
-# the repairs and the global route of the changed nets. eco_route.tcl routes
-# the result again.
+# Timing ECO on the routed database: repairs on extracted wires, with global
+# routes for the nets they change, and the placement of the new cells
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] clocked.tcl]
@@ -16,111 +15,171 @@ source [file join [file dirname [info script]] route_capacity.tcl]
 # Run r09's sign-off read every net of the shift stage's buffers without
 # parasitics, since each shared its cell's name.
 rename_nets_apart
-extract_routed 5_2_eco_before
+write_db $build_dir/5_2_eco_before.odb
+extract_routed 5_2_eco_before $build_dir/5_2_eco_before.odb
 
-# Hold in the capture mode, listed by a session of its own on the same
-# parasitics (eco_test.tcl)
-set capture_misses [list_capture_misses 5_2_eco_before $build_dir/5_2_route.odb]
-puts "capture hold misses to mend: [dict size $capture_misses] pins"
+# Scan modes, each timed by a session of its own on the same parasitics
+lassign [test_mode 5_2_eco_before $build_dir/5_2_eco_before.odb capture] capture_misses capture_before
+lassign [test_mode 5_2_eco_before $build_dir/5_2_eco_before.odb shift] shift_misses shift_before
+file delete -force $build_dir/5_2_eco_before.odb
+puts "capture hold under $hold_margin ps to mend: [dict size $capture_misses] pins"
 
 # The port budgets count from the mean clock arrival at the time the SDC is
 # read, so it is read on the extracted parasitics.
 read_clocked_constraints
 source [file join [file dirname [info script]] test_ports.tcl]
 report_corner_timing 5_2_eco_before
+set func_before [func_figures]
 
-# A clean route is kept as it is, since every ECO route moves wires.
-set setup_misses [llength [find_timing_paths -path_delay max -scenes SS -group_path_count 1 -slack_max 0.0]]
-set hold_misses 0
-foreach corner {SS FF} {
-  incr hold_misses [llength [find_timing_paths -path_delay min -scenes $corner -group_path_count 1 -slack_max 0.0]]
+# eco_route.tcl judges the routed result against these figures, with the
+# router markers and antenna violations of the input route.
+set drc_report $reports_dir/5_2_route_drc.rpt
+if { ![file exists $drc_report] } {
+  error "$drc_report is missing, so the input route's markers are unknown"
 }
-set far_leaves [far_clock_leaves $leaf_distance $leaf_slew]
-if { $setup_misses == 0 && $hold_misses == 0 && [dict size $capture_misses] == 0 && [llength $far_leaves] == 0 } {
-  puts "no setup, hold or capture hold miss and no far clock leaf, nothing to repair"
+set file [open $drc_report]
+set markers_before [regexp -all -line {^\s*violation type:} [read $file]]
+close $file
+set antennas_before [check_antennas]
+set file [open $build_dir/5_2_eco_before.figures w]
+puts $file [list func $func_before capture $capture_before shift $shift_before \
+  markers $markers_before antennas $antennas_before]
+close $file
+puts [join [figures_lines before $func_before $capture_before $shift_before] \n]
+puts "before   router markers $markers_before, antenna violations $antennas_before"
+
+# A clean route is kept as it is, since every ECO moves wires.
+set classes [verdict_classes $func_before $capture_before $shift_before]
+set clean [expr { [dict size $capture_misses] == 0 && [dict get $classes slew] == 0 && [dict get $classes cap] == 0 }]
+foreach class {setup hold_func hold_shift} {
+  if { [lindex [dict get $classes $class] 0] < 0.0 } {
+    set clean 0
+  }
+}
+if { $clean } {
+  puts "no timing, slew, capacitance or capture hold miss, nothing to repair"
   save_stage 5_2_eco_place
   exit
 }
 
-# Cell state before repair
+# Fill is placed after this stage in the chain, but a database that carries
+# fillers would leave no room for the new cells.
 set block [ord::get_db_block]
-set before [dict create]
+set fillers 0
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  if { [[$inst getMaster] getType] eq "CORE_SPACER" } {
+    incr fillers
+  }
+}
+if { $fillers > 0 } {
+  puts "$fillers fillers removed"
+  remove_fillers
 }
 
-global_route -start_incremental
+set cells_before [instance_states]
+set nets_before [net_states]
 
-# Clock leaves
-# The tree builder left some leaf buffers of the lane clock gates' trees
-# against the halo of the second cache column (x 105 um), up to 54 um from
-# their registers east of the column, and their long
-# output wires gave the TT clock-pin slew misses of run r09. Each leaf buffer
-# whose registers' centre lies further than leaf_distance, with a clock slew
-# over leaf_slew at one of them, moves to that centre; the
-# wire before it gets longer, but it ends at a buffer input, which has no
-# clock-pin slew limit.
-move_clock_leaves $far_leaves
-detailed_placement
+# Repairs
+# Every net keeps its extracted parasitics until the resizer changes it, and a
+# changed net is then estimated from its Steiner tree with the platform's layer
+# RC. Without a source set, run r10 timed its new nets with no wire at all
+# (EST-0027) and sized a slew buffer far too small. The global-route source is
+# of no use here, because the router leaves every net that has wires out of
+# its routes (GRT-0014, no net routed), and repair_design then stopped with
+# RSZ-0074 on the first slew net it took up.
+est::set_parasitics_src placement
+global_route -start_incremental -allow_congestion
 
-# Repair
-# Slew and capacitance first, on the extracted wires. Hold next, with a
-# small margin, since the extracted hold misses are the ones sign-off will
-# see. Setup repair is capped as at global route.
-repair_design -verbose
-repair_timing -hold -hold_margin $hold_margin -max_passes 2 -max_iterations 300 -verbose
-repair_timing -setup -max_passes 2 -max_iterations 200 -verbose
+repair_step repair_design -verbose
+repair_step repair_timing -setup -max_passes 2 -max_iterations 200 -verbose
+repair_step repair_timing -hold -hold_margin $hold_margin -max_passes 2 -max_iterations 300 -verbose
+
+report_worst_slack -max
+report_worst_slack -min
 
 # Capture hold, with buffers at the pins that the capture session listed,
-# within the func setup slack at each pin
+# within the func setup slack at each pin. It comes last, because insert_buffer
+# outside the resizer leaves the new nets without parasitics until the route.
 mend_capture_hold $capture_misses $hold_margin
-detailed_placement
 
-# Every net of a new, resized or moved cell loses its wires and is routed again.
-set touched [dict create]
+# Placement of the new and resized cells
+# Every other cell is locked for the call, so that it keeps its place and its wires.
+set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  set state [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  if { [dict exists $before $name] && [dict get $before $name] eq $state } {
+  if { [$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells_before $name] } {
     continue
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net ne "NULL" && ![$net isSpecial] } {
-      dict set touched [$net getName] $net
-    }
+  if { [dict get $cells_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]] } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
 }
-dict for { name net } $touched {
-  set wire [$net getWire]
-  if { $wire ne "NULL" } {
-    odb::dbWire_destroy $wire
-  }
+puts "[llength $locked] unchanged cells locked"
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
 }
-puts "[dict size $touched] nets rerouted"
-# Any overflow that the incremental route leaves goes to the detailed router
-# (with -allow_congestion no congestion report is written). Run r08 reported
-# congestion (GRT-0116) here with as few as 241 new buffers, with the uniform
-# layer capacity that route_capacity.tcl now replaces.
-global_route -end_incremental -allow_congestion -congestion_report_file $reports_dir/5_2_eco_congestion.rpt
-
 set violations [check_placement -verbose]
 if { $violations > 0 } {
   error "$violations placement violations"
 }
 
-# Every other wire goes too, and the detailed route starts again from the
-# guides. Run r10's first ECO route kept the untouched nets' wires, and its
-# first iteration reported over a million violations a third of the way
-# through, where the full route of r09 had 4,792 at that point.
-set destroyed 0
+# Any overflow that the incremental route leaves goes to the detailed router.
+global_route -end_incremental -allow_congestion -verbose \
+  -congestion_report_file $reports_dir/5_2_eco_congestion.rpt
+
+# Changed nets
+# A net is routed again when one of its pins was added, removed, resized or
+# moved. Every other net keeps its wires, and detailed_route routes only the
+# nets that have none.
+set cells_after [instance_states]
+set added 0
+set changed 0
+set touched [dict create]
+dict for { name state } $cells_after {
+  if { ![dict exists $cells_before $name] } {
+    incr added
+  } elseif { [dict get $cells_before $name] ne $state } {
+    incr changed
+  } else {
+    continue
+  }
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && ![$net isSpecial] } {
+      dict set touched [$net getName] 1
+    }
+  }
+}
+set removed [expr { [dict size $cells_before] + $added - [dict size $cells_after] }]
 foreach net [$block getNets] {
-  if { ![$net isSpecial] && [$net getWire] ne "NULL" } {
-    odb::dbWire_destroy [$net getWire]
+  set name [$net getName]
+  if { ![$net isSpecial] && [dict exists $nets_before $name] && [dict get $nets_before $name] ne [net_pins $net] } {
+    dict set touched $name 1
+  }
+}
+set destroyed 0
+foreach name [dict keys $touched] {
+  set wire [[$block findNet $name] getWire]
+  if { $wire ne "NULL" } {
+    odb::dbWire_destroy $wire
     incr destroyed
   }
 }
-puts "$destroyed more nets lose their wires"
+set unrouted 0
+foreach net [$block getNets] {
+  if { ![$net isSpecial] && [$net getWire] eq "NULL" && [llength [net_pins $net]] > 1 } {
+    incr unrouted
+  }
+}
+puts "cells added $added, resized or moved $changed, removed $removed"
+puts "[dict size $touched] nets changed, $destroyed of them lost their wires here, $unrouted nets to route"
+
+foreach name $eco_untouchable {
+  [$block findNet $name] setDoNotTouch 0
+}
+puts "[llength $eco_untouchable] nets were left out of the repairs: $eco_untouchable"
 
 rename_nets_apart
 global_connect

@@ -1,5 +1,4 @@
-# Detailed route of the timing ECO, from the guides of eco.tcl, then the
-# extracted timing in func and the capture hold that is left
+# Detailed route of the timing ECO's changed nets, and the verdict against the input route
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] clocked.tcl]
@@ -9,47 +8,130 @@ read_db $build_dir/5_2_eco_place.odb
 read_corner_libraries
 set_layers
 
-# eco.tcl keeps the route as it is when it has nothing to repair.
+set file [open $build_dir/5_2_eco_before.figures]
+set before [read $file]
+close $file
+
+# Incremental detailed route
+# Nets that kept their wires are taken as routed and left alone in the first
+# iterations, so the router works only on the nets that eco.tcl stripped.
+set block [ord::get_db_block]
+set drc_report $reports_dir/5_2_eco_drc.rpt
+set failure {}
 if { [design_is_routed] } {
   puts "the database is routed, and the ECO changed nothing"
 } else {
   if { ![grt::have_routes] } {
     error "the database holds no global route"
   }
-  file delete -force $reports_dir/5_2_eco_drc.rpt
-  detailed_route \
-    -output_drc $reports_dir/5_2_eco_drc.rpt \
-    -drc_report_iter_step 5 \
-    -verbose 1
+  file delete -force $drc_report
+  set start [clock seconds]
+
+  # A pin without an access point (DRT-1231) stops the router. When that pin
+  # sits on a net that kept its wires, a new cell beside it has taken its
+  # access, so the net loses its wires too and the route starts again.
+  for { set attempt 1 } { 1 } { incr attempt } {
+    utl::teeStringBegin
+    set stopped [catch {
+      detailed_route \
+        -output_drc $drc_report \
+        -drc_report_iter_step 5 \
+        -verbose 1
+    } message]
+    set log [utl::teeStringEnd]
+    if { !$stopped } {
+      break
+    }
+    set pins [regexp -all -inline -line {Pin (\S+) does not have access point} $log]
+    if { $message ne "DRT-1231" || [llength $pins] == 0 || $attempt == 3 } {
+      set failure "detailed_route stopped on attempt $attempt: $message"
+      break
+    }
+    set destroyed 0
+    foreach { line name } $pins {
+      set iterm [$block findITerm $name]
+      if { $iterm ne "NULL" } {
+        set net [$iterm getNet]
+      } else {
+        set net [[$block findBTerm $name] getNet]
+      }
+      if { $net ne "NULL" && [$net getWire] ne "NULL" } {
+        puts "net [$net getName] at $name loses its wires"
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
+      }
+    }
+    if { $destroyed == 0 } {
+      set failure "detailed_route stopped with DRT-1231 on nets that it was already routing"
+      break
+    }
+  }
+  puts "detailed route took [expr { [clock seconds] - $start }] s"
 }
 
-# As in detail_route.tcl: router markers and antenna faults stay for
-# sign-off's drc and antenna checks, and open nets stop the stage.
+# As in detail_route.tcl, router markers and antenna faults are counted.
 set markers 0
-if { [file exists $reports_dir/5_2_eco_drc.rpt] } {
-  set report [open $reports_dir/5_2_eco_drc.rpt]
+if { [file exists $drc_report] } {
+  set report [open $drc_report]
   set markers [regexp -all -line {^\s*violation type:} [read $report]]
   close $report
 }
 set antennas [check_antennas -report_file $reports_dir/5_2_eco_antenna.rpt]
 set routed [design_is_routed -verbose]
 puts "router markers $markers, antenna violations $antennas, all nets routed $routed"
-if { !$routed } {
-  write_db $build_dir/5_2_eco_failed.odb
-  error "the ECO route left open nets"
+if { $failure eq {} && !$routed } {
+  set failure "the ECO route left open nets"
 }
 
-global_connect
-check_supplies
-extract_routed 5_2_eco
-read_clocked_constraints
-source [file join [file dirname [info script]] test_ports.tcl]
-report_corner_timing 5_2_eco
+# Timing on the new wires, in func and both scan modes
+set lines [figures_lines before [dict get $before func] [dict get $before capture] [dict get $before shift]]
+lappend lines [format "%-8s router markers %d, antenna violations %d" before \
+  [dict get $before markers] [dict get $before antennas]]
+if { $failure eq {} } {
+  global_connect
+  check_supplies
+  write_db $build_dir/5_2_eco_check.odb
+  extract_routed 5_2_eco $build_dir/5_2_eco_check.odb
+  lassign [test_mode 5_2_eco $build_dir/5_2_eco_check.odb capture] capture_misses capture_after
+  lassign [test_mode 5_2_eco $build_dir/5_2_eco_check.odb shift] shift_misses shift_after
+  read_clocked_constraints
+  source [file join [file dirname [info script]] test_ports.tcl]
+  report_corner_timing 5_2_eco
+  set after [list func [func_figures] capture $capture_after shift $shift_after \
+    markers $markers antennas $antennas]
+  lappend lines {*}[figures_lines after [dict get $after func] $capture_after $shift_after]
+  lappend lines [format "%-8s router markers %d, antenna violations %d" after $markers $antennas]
+  set worse [worse_classes $before $after]
+} else {
+  set worse [list $failure]
+}
 
-# Capture hold on the new wires, for the record
-write_db $build_dir/5_2_eco_check.odb
-set left [list_capture_misses 5_2_eco $build_dir/5_2_eco_check.odb]
-file delete -force $build_dir/5_2_eco_check.odb
-puts "capture hold below $hold_margin ps after the ECO: [dict size $left] pins"
-
-save_stage 5_2_eco
+# Verdict
+# Fill reads this stage's database in either case. An accepted ECO gives the
+# database written before the extraction, a rejected one the input route
+# unchanged, with its own routed database beside it for a look.
+if { [llength $worse] == 0 } {
+  lappend lines "ECO accepted: no class is worse than in the input route"
+  file rename -force $build_dir/5_2_eco_check.odb $build_dir/5_2_eco.odb
+} else {
+  lappend lines "ECO rejected, 5_2_eco.odb is a copy of the input route 5_2_route.odb:"
+  foreach line $worse {
+    lappend lines "  $line"
+  }
+  if { [file exists $build_dir/5_2_eco_check.odb] } {
+    file rename -force $build_dir/5_2_eco_check.odb $build_dir/5_2_eco_rejected.odb
+  } else {
+    write_db $build_dir/5_2_eco_rejected.odb
+  }
+  if { [file exists $build_dir/5_2_eco.spef] } {
+    file rename -force $build_dir/5_2_eco.spef $build_dir/5_2_eco_rejected.spef
+  }
+  # file copy keeps the input's date, which would leave make rebuilding the stage every time.
+  file copy -force $build_dir/5_2_route.odb $build_dir/5_2_eco.odb.tmp
+  file mtime $build_dir/5_2_eco.odb.tmp [clock seconds]
+  file rename -force $build_dir/5_2_eco.odb.tmp $build_dir/5_2_eco.odb
+}
+set report [open $reports_dir/5_2_eco_verdict.rpt w]
+puts $report [join $lines \n]
+close $report
+puts [join $lines \n]

@@ -1,27 +1,62 @@
-# Hold misses in the capture mode on the routed database, for the timing ECO
+# Extraction and scan-mode hold on a routed database, for the timing ECO
 #
-# Run by eco.tcl in a session of its own, since the flow session holds the
-# func constraints and a port's reference-pin input delay can't be replaced.
-# Capture leaves scan_en free, so it times the functional inputs, the chain
-# hops and the scan enables of every register with the same scan clock trees
-# as shift. Its hold checks inside each group therefore include those of the
-# shift mode, whose case analysis only removes paths, and the paths between
-# groups have no hold check in either mode (constraints/capture.sdc; shift
-# staggers the groups by 1.25 ns). Writes one line per miss at SS or FF:
-# pin, corner, slack in ps. ECO_TEST names the parasitics to read and the
-# list to write, ECO_TEST_DB the database.
+# eco.tcl and eco_route.tcl run this in a session of their own, since the flow
+# session holds the func constraints and a port's reference-pin input delay
+# can't be replaced. ECO_MODE is capture or shift, or extract for the
+# parasitics that the other two read. ECO_TEST names the parasitics and the
+# files to write, ECO_TEST_DB the database.
+#
+# Capture leaves scan_en free, so inside each group it times every hold path
+# that shift times. The capture list is therefore the one that the ECO mends,
+# and the shift figures are kept for the verdict.
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] clocked.tcl]
 
 set name $::env(ECO_TEST)
+set mode $::env(ECO_MODE)
 read_db $::env(ECO_TEST_DB)
 read_corner_libraries
+
+# extract_parasitics rewrites every wire of the database in memory, and the
+# detailed router finds about a million markers on wires that it reads back
+# after that (r10's first ECO route). The ECO therefore extracts here, and the
+# calling session keeps the router's own wires.
+if { $mode eq "extract" } {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $build_dir/$name.spef.tmp
+  file rename -force $build_dir/$name.spef.tmp $build_dir/$name.spef
+  exit
+}
+
 foreach corner {SS FF} {
   read_spef -corner $corner $build_dir/$name.spef
 }
 
-set sdc [file join [file dirname $::env(FLOW_SDC)] capture.sdc]
+# As in shift_hold.tcl, OpenSTA passes no rising edge through a clock gate
+# cell whose SE is held at 1, so in shift the scan flops' SE pins are held in
+# place of the scan_en port.
+set sdc [file join [file dirname $::env(FLOW_SDC)] $mode.sdc]
+if { $mode eq "shift" } {
+  set file [open $sdc]
+  set text [read $file]
+  close $file
+  set port_case {set_case_analysis 1 [get_ports scan_en]}
+  set pin_case {set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "name == SE"]}
+  if { [string first $port_case $text] < 0 } {
+    error "$sdc does not hold scan_en at 1"
+  }
+  set text [string map [list $port_case $pin_case \
+    {[file dirname [info script]]} [list [file dirname $sdc]]] $text]
+  set sdc $build_dir/${name}_shift.sdc
+  set file [open $sdc w]
+  puts $file $text
+  close $file
+} elseif { $mode ne "capture" } {
+  error "ECO_MODE must be extract, capture or shift, not $mode"
+}
+
 set ::clock_tree_built 1
 utl::teeStringBegin
 read_sdc $sdc
@@ -38,19 +73,33 @@ if { [llength [all_clocks]] != 4 } {
   error "$sdc should create the four scan clocks, found [llength [all_clocks]]"
 }
 
+# Endpoints under the margin, and the worst slack and failing count per corner
 set margin $::env(ECO_HOLD_MARGIN)
-set out [open $build_dir/${name}_capture.tmp w]
-set total 0
+set out [open $build_dir/${name}_$mode.tmp w]
+set summary {}
 foreach corner {SS FF} {
   set paths [find_timing_paths -path_delay min -scenes $corner -group_path_count 100000 \
     -endpoint_path_count 1 -slack_max $margin]
+  set worst 1e6
+  set failing 0
   foreach path $paths {
-    puts $out [format "%s %s %.2f" [get_full_name [get_property $path endpoint]] $corner \
-      [get_property $path slack]]
+    set slack [get_property $path slack]
+    puts $out [format "%s %s %.2f" [get_full_name [get_property $path endpoint]] $corner $slack]
+    set worst [expr { min($worst, $slack) }]
+    if { $slack < 0.0 } {
+      incr failing
+    }
   }
-  puts "capture hold below $margin ps at $corner: [llength $paths] endpoints"
-  incr total [llength $paths]
+  if { [llength $paths] == 0 } {
+    foreach path [find_timing_paths -path_delay min -scenes $corner -group_path_count 1] {
+      set worst [expr { min($worst, [get_property $path slack]) }]
+    }
+  }
+  lappend summary [format "summary %s %.2f %d" $corner $worst $failing]
+  puts [format "%s hold at %s: worst %.2f ps, %d endpoints fail, %d under %s ps" \
+    $mode $corner $worst $failing [llength $paths] $margin]
 }
+puts $out [join $summary \n]
 close $out
-file rename -force $build_dir/${name}_capture.tmp $build_dir/${name}_capture.txt
-puts "capture hold list written, $total lines"
+file rename -force $build_dir/${name}_$mode.tmp $build_dir/${name}_$mode.txt
+puts "$mode hold list written"
