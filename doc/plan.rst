@@ -376,6 +376,13 @@ Ports                                                       Dir  Outside Inside 
 
 In capture and shift every port has the 2 ns budget. The minimum input and output delays are zero.
 
+Because an input has no minimum delay, an input port register clocked late against the mean needs hold delay on its
+port path, and the 5% derates already ask for about 50 ps of it at SS. Run r10 left ``mem_req_addr[31]`` 76 ps late
+and 13.6 ps short of hold, with too little setup slack for a buffer. The tree stage therefore moves a late input port
+register (more than 30 ps after the mean) behind a clock buffer of its own, fed from a tree net nearer the mean, as
+long as its setup slack at SS pays for the move. The sample output registers stay late, since ``smp_ready`` fans out
+to all 512 of them and uses the lateness for setup.
+
 The ring crossing carries the 67-bit holding register as held data, qualified by the synchronized request, and the
 request, acknowledge, refresh request and resets through ``zdec_sync``. The SDC bounds every path between ``clk`` and
 ``ring_clk`` by one core period (``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold``).

@@ -6,15 +6,21 @@ samples (512 bits). Tiles are stored as planes, as a palette or raw, and misses 
 interface whose returns come back out of order. The block is hardened flat in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C),
 with about 58,000 cells after synthesis and 14 SRAM macros.
 
-![Routed zdec](runs/images/zdec_final.png)
+![zdec: the 14 SRAM macros (navy), the cell rows between them and the M8 and M9 power mesh (orange and yellow), after global route in r11](runs/images/zdec_layout.png)
 
-The design is **not signed off**. Run r10 ran `make signoff` from end to end: from the detailed route of r09 to
-fill, the final database, the GDS, the hand-off views, both full `signoff` runs and our own checks. `zdec` is OPEN
-with 25 checks passed and four open, each listed with its figure and cause in `signoff/pending`. Setup misses by 23 ps
-on 10 paths, hold misses by 36 ps in capture and shift (the ring crossing into group 3) and by 14 ps on one port path
-in func, 79 clock pins and 64 data pins break the slew limits, and static IR drop in the func workload is 4.1%
-against 2.4%. `zdec-shift` failed only on a pending row that matched nothing in its run, now keyed to `zdec` alone.
-The routed timing ECO (`make eco`) routed clean in r10, but left func timing worse, so it is not in the chain.
+The design is **not signed off**, and release 1.0 is not declared. The last full sign-off is run r10 (`make signoff`
+from end to end at commit dee15ba): `zdec` OPEN with 25 checks passed, and `zdec-shift` failing only on a pending row
+that has since been rekeyed. Its misses are in `signoff/pending` with their figures and causes: setup by 23 ps on 10
+paths, hold by 36 ps in capture and shift and by 14 ps on one port path in func, 79 clock pins and 64 data pins over the
+slew limits, and a static IR drop of 4.1% against 2.4% in the func workload.
+
+Since r10 the power grid has M8 and M9 meshes over the whole core, derived in `doc/plan.rst` from r10's drop split by
+layer. On r11's global-route database the IR estimate (`scripts/ir_estimate.tcl`, which reproduces sign-off's r10
+figure exactly) is 1.15% on VDD and 1.11% on VSS at r10's cell powers, about 1.2% at the new workload's 50.3 mW. Run r11
+also split clock gates at the cache columns, which cut the register clock pins over 60 ps at SS from 155 (r12, the
+same tree stage without the split) to 33. Both runs miss func hold at global route by about 57 ps at FF, with or
+without the split, on lane clocks that global-route wires make later than the tree stage estimated. Neither run has
+reached sign-off; r11's detailed route is in its record.
 The specification is in `doc/` (start with `doc/plan.rst`), and the runs are recorded in `runs/`.
 
 ## RTL freeze
@@ -44,6 +50,7 @@ reason from a report, a review finding or a failing test.
 | Hold in every mode, SS and FF, extracted | no violation | func -13.6 ps (1 to 4 endpoints), capture -36.3 ps (97 to 118), shift -36.3 ps (97 to 118) | r10 `signoff` |
 | Clock pin slew at TT | at most 60 ps | 109.6 ps, 79 of 8,130 pins over | r10 `signoff` |
 | Static IR drop per rail | 2.4% at the workload's power | func 4.12% VSS and 3.84% VDD (estimate); shift passes | r10 `signoff` |
+| Static IR drop per rail, before sign-off | 2.4% at the workload's power | 1.15% VDD and 1.11% VSS at r10's cell powers (47.75 mW) on the global-route database of the new grid (estimate) | r11 `scripts/ir_estimate.tcl` |
 | Hold in shift at each group hop | no violation | every hop between groups met at SS and FF (at least 1,199.6 ps); inside groups -36.3 ps at FF on 115 endpoints of group 3 | r10 |
 | Chain simulation | passes on the final netlist | passes: 16 chains of 508 or 509 flops, 8,130 bits loaded, captured and unloaded with no mismatch | r10 |
 | Four-state reset simulation | no control output unknown after reset | passes | CI |
@@ -66,9 +73,10 @@ The project needs the installed `signoff` command (the sign-off tool; `signoff h
 | `make model` | the two Murphi models (outside CI) |
 | `make place` | synthesis through detailed placement, with the layout picture and the floorplan check |
 | `make final`, `make gds` | the clock tree, global route, the two hold stages (pins fed from data ports, then chain hops in shift), detailed route, fill and final database, and the GDS |
-| `make eco` | the timing ECO on the routed database: repairs on extracted wires (`5_2_eco_place`), then a new detailed route (`5_2_eco`); not in the chain to fill, since its run r10 left func timing worse |
+| `make eco` | the timing ECO on the routed database: repairs inside an incremental global route on extracted wires (`5_2_eco_place`), then an incremental detailed route and a verdict (`5_2_eco`) that keeps the ECO only when no class got worse; not in the chain to fill, since its route has not yet run to the end |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF (one session a corner), netlist, SPEF and the mode SDC in `build/handoff/` |
-| `make signoff` | everything above from a clean checkout, then both `signoff` runs side by side and our own checks: the floorplan check, SLVT share, shift-mode hold by hop at SS and FF, the chain simulation on the final netlist and the four-state reset check |
+| `make signoff` | everything above from a clean checkout, then both `signoff` runs side by side and, beside them on two threads, our own checks: the floorplan check, SLVT share, shift-mode hold by hop at SS and FF, the chain simulation on the final netlist and the four-state reset check |
+| `make ir-maps` | drop maps per rail and workload (`runs/images/ir_*.png`) and the worst place of each (`runs/ir_worst.txt`) from the last `signoff` runs' IR files |
 | `make signoff-own` | our own checks alone on the final database, with the verdict of the last two `signoff` runs from their status files |
 
 `make signoff` ran uninterrupted for r10, from the routed database on, in 72 minutes on 12 cores (see
@@ -92,6 +100,17 @@ in `signoff/pending` under a key without a colon.
 The shift-hold check holds the scan flops' SE pins at 1 rather than the `scan_en` port, because OpenSTA passes no
 rising edge through a clock gate cell whose SE is held at 1 and would leave every gated register untimed. `signoff`
 times those registers itself.
+
+## Analysis scripts
+
+These judge a stage before sign-off and check nothing themselves. Each stops with an error on a missing input.
+
+| Script | What it gives |
+|---|---|
+| `scripts/mode_timing.tcl` | setup and hold of one mode (func, capture or shift) at SS and FF, and register clock pin slew, on a stage database with its parasitics |
+| `scripts/ir_estimate.tcl` | static drop of one rail on a placed or routed database, with the cell powers of an earlier `signoff` run and the feed points of `signoff/zdec_bumps.toml` |
+| `scripts/ir_layers.py` | the drop of a `signoff` IR run split by layer, at the worst cell and at a cell under a bump, from the analysis's own segment currents |
+| `scripts/ir_map.py` | a drop map and the worst place of one rail from a `signoff` IR run |
 
 ## Layout of the repository
 
