@@ -28,6 +28,9 @@ capture and shift       +376.4 / +625.6        -60.7 (108) / -63.0    before the
 Register clock pin slew at SS reached 236.1 ps, with 155 of 8,144 pins over 60 ps. The IR estimate was 1.36% on VDD
 and 1.37% on VSS at 48.48 mW.
 
+Its tree stage without the split and its global-route change are not kept in the repository. The setup-aware port
+register move and the ring crossing test are (commit after r11's route).
+
 So the split clock gates are not the cause of the func hold seen at global route, and without them the clock slew is
 five times as bad by count. The next tree keeps the split and takes the setup-aware port register move and the
 clock-tree test for ring crossings from this run. How far the global-route estimate of the late lane clocks holds
