@@ -260,14 +260,20 @@ dict for { macro pins } $macro_pins {
 balance_group_means placement
 detailed_placement
 
+# Port budgets from the real arrivals, then repair at both corners
+read_clocked_constraints
+estimate_parasitics -placement
+
 # Input port registers near the mean arrival
 # Port budgets count from the mean register arrival of clk, and the inputs
 # have no minimum delay, so an input port register clocked late loses hold
 # that its setup slack can't always pay for. Late ungated ones, more than
-# 30 ps after the mean, move in clusters of up to eight within 20 um behind a
-# buffer of their own, fed from the tree net of their group that comes nearest
-# the mean, with at most three such buffers a net. A buffer with its wires and
-# eight flops takes about 30 ps at SS.
+# 30 ps after the mean and with setup slack at SS to spare for the move, go
+# in clusters of up to eight within 20 um behind a buffer of their own, fed
+# from the tree net of their group that comes nearest the mean, with at most
+# three such buffers a net. A buffer with its wires and eight flops takes
+# about 30 ps at SS. Registers without the setup slack (the sample outputs,
+# whose ready input fans out to 512 enables) stay late.
 set group_roots {}
 set clk_sinks {}
 foreach root [lindex [clock_roots] 1] {
@@ -337,7 +343,11 @@ set late {}
 foreach inst $port_registers {
   set clock_pin [$inst findITerm CLK]
   lassign [clock_arrival [get_pins [$inst getName]/CLK] SS] clock arrival
-  if { $clock eq "clk" && $arrival - $target > 30.0 && [dict exists $root_of [$clock_pin getNet]] } {
+  if { $clock ne "clk" || $arrival - $target <= 30.0 || ![dict exists $root_of [$clock_pin getNet]] } {
+    continue
+  }
+  set setup [find_timing_paths -path_delay max -scenes SS -to [get_pins [$inst getName]/D]]
+  if { [llength $setup] > 0 && [get_property [lindex $setup 0] slack] > $arrival - $target + 10.0 } {
     lappend late [list $inst $arrival]
   }
 }
@@ -409,9 +419,6 @@ estimate_parasitics -placement
 puts [format "input port registers: %d, %d moved behind %d buffers; clk mean at SS %.1f ps" \
   [llength $port_registers] $moved $clusters $target]
 
-# Port budgets from the real arrivals, then repair at both corners
-read_clocked_constraints
-estimate_parasitics -placement
 repair_timing -setup -hold -hold_margin 15 -verbose
 detailed_placement
 set violations [check_placement -verbose]

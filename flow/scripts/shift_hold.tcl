@@ -46,6 +46,17 @@ set_propagated_clock [all_clocks]
 # their setup slack in shift keeps a reserve. Func times these paths against
 # the 1 ns bound only.
 global_route -start_incremental
+set ring_registers [dict create]
+foreach root [lindex [clock_roots] 1] {
+  if { [string match *ring_clk* [clock_root_label $root]] } {
+    foreach pin [clock_sinks $root] {
+      dict set ring_registers [get_full_name [get_cells -of_objects $pin]] 1
+    }
+  }
+}
+if { [dict size $ring_registers] == 0 } {
+  error "no register was found below the ring's root"
+}
 set mend_cell BUFx2_ASAP7_75t_L
 set setup_reserve 25.0
 set mended 0
@@ -56,11 +67,15 @@ for { set round 1 } { $round <= 4 } { incr round } {
   foreach corner {SS FF} {
     foreach path [find_timing_paths -path_delay min -scenes $corner -group_path_count 100000 \
                     -endpoint_path_count 1 -slack_max 0.0] {
-      set name [get_full_name [get_property $path endpoint]]
-      set start [get_full_name [get_property $path startpoint]]
+      set end_pin [get_property $path endpoint]
+      set name [get_full_name $end_pin]
+      set start [get_cells -quiet -of_objects [get_property $path startpoint]]
+      set start_ring [expr { [llength $start] > 0 && [dict exists $ring_registers [get_full_name $start]] }]
+      set end [get_cells -quiet -of_objects $end_pin]
+      set end_ring [expr { [llength $end] > 0 && [dict exists $ring_registers [get_full_name $end]] }]
       if { [string match */SI $name] } {
         lappend names $name
-      } elseif { [string match u_ring.* $start] != [string match u_ring.* $name] } {
+      } elseif { $start_ring != $end_ring } {
         lappend crossings $name
       }
     }
