@@ -108,8 +108,9 @@ Iteration r11 violations r09
 1         3,054          3,065
 2         2,405          2,258
 3         117            120
+4         41             14
 ========= ============== ===========
 
-The fourth iteration was still running when this record was written, so r11 has no routed timing, extraction or
-sign-off, and whether the late lane clocks of the global-route estimate hold after routing is still open. The next
+The router went on past its fourth iteration (r09 reached 0 in its fifth) after this record was written, so r11 has
+no finished route, routed timing, extraction or sign-off, and whether the late lane clocks of the global-route estimate hold after routing is still open. The next
 run takes the split clock gates, the setup-aware port register move and the ring crossing test from the clock tree on.

@@ -9,6 +9,6 @@ r08a,1e904ff,clock tree,-0.0013,-0.0015,-0.081 at CTS (FF),,,6686,57003,slice re
 r08,9e744f9,detailed route (stopped in iteration 4),0.00017,0.000,-0.029 at global route (FF),0,98 (after iteration 3),6789,57674,return port register; shift hold 163 SS and 274 FF endpoints
 r09,72289d3,sign-off (zdec and zdec-shift),-0.0228,-0.0954,-0.0504 (capture SS),0,0 (router); signoff drc passed,9188,57674,ring balanced below the muxes; both signoff runs fail slack clocks electrical and (func) ir; chain simulation passes
 r10,dee15ba,sign-off (zdec and zdec-shift; ECO tried out of the chain),-0.0228,-0.0954,-0.0363 (capture and shift FF),0,0 (router); signoff drc passed,9188,57674,capture hold between groups dropped; make signoff end to end; ECO route clean but func setup -0.1198 and hold -0.0686 so not in the chain
-r11,8dde3c7,detailed route to its 4th iteration (full M8 and M9 grid; split clock gates),-0.0151 (func SS at global route),,-0.0573 (func FF at global route),0,117 router violations after iteration 3,,72699,IR estimate 1.15% VDD and 1.11% VSS at global route; 33 clock pins over 60 ps at SS; ring crossing not buffered (module-name test)
+r11,8dde3c7,detailed route past its 4th iteration (full M8 and M9 grid; split clock gates),-0.0151 (func SS at global route),,-0.0573 (func FF at global route),0,41 router violations after iteration 4,,72699,IR estimate 1.15% VDD and 1.11% VSS at global route; 33 clock pins over 60 ps at SS; ring crossing not buffered (module-name test)
 r12,8dde3c7 (its tree and global route edits not kept),global route (port stage stopped with GRT-0183),-0.0135 (func SS),,-0.0567 (func FF),0,,,72719,tree stage without the split: 155 clock pins over 60 ps at SS; IR estimate 1.36% and 1.37% before the hold stages
 r13,cf36d9c,bench and mutants,,,,,,,,seed-3 draw 25 of 30 (bar 26); default draw passes; workload mix 1 in 16 at 50.32 mW
