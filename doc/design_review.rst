@@ -69,7 +69,8 @@ second review of the revised plan. A finding counts as covered once its test or 
      - ``test=backpressure``, where a raw miss behind 4 to 12 hits under a stall of ``smp_ready``, and the long
        stretches of ``smp_ready`` low, leave the fully arrived miss waiting at the decoder credit. The assertions
        ``no_read_while_decoder_full`` in ``zdec_reorder`` and ``no_buffer_overflow`` in ``zdec_decoder`` check
-       every cycle.
+       every cycle (run r13: the directed case holds the state for about 39 cycles with 8 hits). That they would
+       fire on a broken release is argued from the RTL, not shown with a broken copy.
    * - DR-8
      - medium
      - A blocking metadata miss idles the memory port for a round trip, so new tiles with cold metadata take 4 to 8

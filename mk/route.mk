@@ -4,8 +4,9 @@ ROUTE_CLOCKED = flow/scripts/clocked.tcl $(FLOW_SDC)
 
 $(eval $(call flow_stage,4_cts,cts,3_place,$(ROUTE_CLOCKED)))
 $(eval $(call flow_stage,5_1_groute,global_route,4_cts,$(ROUTE_CLOCKED) flow/scripts/test_ports.tcl flow/scripts/route_capacity.tcl))
-$(eval $(call flow_stage,5_1_ports,port_hold,5_1_groute,$(ROUTE_CLOCKED) flow/scripts/test_ports.tcl flow/scripts/route_capacity.tcl))
-$(eval $(call flow_stage,5_1_shift,shift_hold,5_1_ports,$(ROUTE_CLOCKED) constraints/shift.sdc constraints/zdec_test.sdc flow/scripts/route_capacity.tcl))
+$(eval $(call flow_stage,5_1_leaves,clock_leaves,5_1_groute,$(ROUTE_CLOCKED) flow/scripts/test_ports.tcl flow/scripts/route_capacity.tcl flow/scripts/hold_chains.tcl))
+$(eval $(call flow_stage,5_1_ports,port_hold,5_1_leaves,$(ROUTE_CLOCKED) flow/scripts/test_ports.tcl flow/scripts/route_capacity.tcl flow/scripts/hold_chains.tcl))
+$(eval $(call flow_stage,5_1_shift,shift_hold,5_1_ports,$(ROUTE_CLOCKED) constraints/shift.sdc constraints/zdec_test.sdc flow/scripts/route_capacity.tcl flow/scripts/hold_chains.tcl))
 $(eval $(call flow_stage,5_2_route,detail_route,5_1_shift))
 # Timing ECO on the routed database: func, hold and capture hold repairs on
 # extracted wires, then a detailed route of the nets they changed. 5_2_eco.odb

@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] clocked.tcl]
+source [file join [file dirname [info script]] hold_chains.tcl]
 
 read_db $build_dir/5_1_ports.odb
 read_corner_libraries
@@ -29,23 +30,29 @@ set derived $build_dir/5_1_shift.sdc
 set file [open $derived w]
 puts $file $text
 close $file
+# The wires are estimated before the SDC, as in read_routed_constraints.
+source $platform_dir/setRC.tcl
+estimate_parasitics -global_routing
 set ::clock_tree_built 1
 read_sdc $derived
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
 
-# Scan inputs with a hold miss at either corner get a buffer of their own,
-# one a round. A scan input carries only the chain, and shift runs at 5 ns,
-# so the delay costs no functional path. Four rounds at most: ten left 36
-# pins short and their stacks of buffers overflowed the global route.
+# Scan inputs with a hold miss at either corner get a chain of delay cells
+# sized to their worst miss (hold_chains.tcl), while their setup slack in
+# shift at SS pays for the chain with a reserve. A scan input carries only
+# the chain, and shift runs at 5 ns, so the delay costs no functional path.
 #
 # In the test modes the ring flops run on scan_clk3 beside group 3, so the
 # ring crossings, which func bounds by 1 ns and never checks for hold, get a
-# hold check here and in capture. Their data pins get buffers too, while
-# their setup slack in shift keeps a reserve. Func times these paths against
-# the 1 ns bound only.
-global_route -start_incremental
+# hold check here and in capture, and their data pins get chains in the same
+# way. Func times these paths against the 1 ns bound only, which a chain of
+# a few delay cells leaves far from binding; the flow's func report after
+# detailed route shows it. One buffer a round, as before r14, was too
+# little: in r14 the ring crossings into group 3 missed by 66 ps at FF at
+# global route, about five buffers. Four rounds at most, since a chain that
+# lengthens one hop can leave a neighbour on the same net short.
 set ring_registers [dict create]
 foreach root [lindex [clock_roots] 1] {
   if { [string match *ring_clk* [clock_root_label $root]] } {
@@ -57,14 +64,12 @@ foreach root [lindex [clock_roots] 1] {
 if { [dict size $ring_registers] == 0 } {
   error "no register was found below the ring's root"
 }
-set mend_cell BUFx2_ASAP7_75t_L
-set setup_reserve 25.0
+global_route -start_incremental
 set mended 0
 for { set round 1 } { $round <= 4 } { incr round } {
   estimate_parasitics -global_routing
-  set names {}
-  set crossings {}
-  foreach corner {SS FF} {
+  set need [dict create]
+  foreach corner { FF SS } {
     foreach path [find_timing_paths -path_delay min -scenes $corner -group_path_count 100000 \
                     -endpoint_path_count 1 -slack_max 0.0] {
       set end_pin [get_property $path endpoint]
@@ -73,37 +78,23 @@ for { set round 1 } { $round <= 4 } { incr round } {
       set start_ring [expr { [llength $start] > 0 && [dict exists $ring_registers [get_full_name $start]] }]
       set end [get_cells -quiet -of_objects $end_pin]
       set end_ring [expr { [llength $end] > 0 && [dict exists $ring_registers [get_full_name $end]] }]
-      if { [string match */SI $name] } {
-        lappend names $name
-      } elseif { $start_ring != $end_ring } {
-        lappend crossings $name
+      if { [string match */SI $name] || $start_ring != $end_ring } {
+        hold_chain_need need $name [hold_chain_count [get_property $path slack] $corner]
       }
     }
   }
-  foreach name [lsort -unique $crossings] {
-    set setup [find_timing_paths -path_delay max -scenes SS -to [get_pins $name]]
-    if { [llength $setup] > 0 && [get_property [lindex $setup 0] slack] > $setup_reserve } {
-      lappend names $name
-    }
-  }
-  set names [lsort -unique $names]
-  if { [llength $names] == 0 } {
+  set plan [hold_chain_plan $need]
+  if { [llength $plan] == 0 } {
     break
   }
-  foreach name $names {
-    set pin [get_pins $name]
-    insert_buffer -buffer_cell $mend_cell -net [get_nets -of_objects $pin] -load_pins $pin \
-      -buffer_name hold_chain -net_name hold_chain
-  }
-  incr mended [llength $names]
-  puts "round $round: [llength $names] scan inputs and crossing pins"
+  set cells [hold_chain_insert $plan hold_chain]
+  incr mended $cells
+  puts "round $round: [expr { [llength $plan] / 3 }] scan inputs and crossing pins, $cells cells"
 }
-puts "$mended buffers inserted at scan inputs and crossing pins"
+puts "$mended delay cells and buffers inserted at scan inputs and crossing pins"
 detailed_placement
-# Any overflow that the incremental route leaves goes to the detailed router
-# (with -allow_congestion no congestion report is written). Run r08 reported
-# congestion (GRT-0116) here with as few as 241 new buffers, with the uniform
-# layer capacity that route_capacity.tcl now replaces.
+# Any overflow that the incremental route leaves goes to the detailed router,
+# as in the port stage, whose comment gives why the route is incremental.
 global_route -end_incremental -allow_congestion -congestion_report_file $reports_dir/5_1_shift_congestion.rpt
 
 set violations [check_placement -verbose]
