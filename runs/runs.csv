@@ -12,3 +12,4 @@ r10,dee15ba,sign-off (zdec and zdec-shift; ECO tried out of the chain),-0.0228,-
 r11,8dde3c7,detailed route past its 4th iteration (full M8 and M9 grid; split clock gates),-0.0151 (func SS at global route),,-0.0573 (func FF at global route),0,41 router violations after iteration 4,,72699,IR estimate 1.15% VDD and 1.11% VSS at global route; 33 clock pins over 60 ps at SS; ring crossing not buffered (module-name test)
 r12,8dde3c7 (its tree and global route edits not kept),global route (port stage stopped with GRT-0183),-0.0135 (func SS),,-0.0567 (func FF),0,,,72719,tree stage without the split: 155 clock pins over 60 ps at SS; IR estimate 1.36% and 1.37% before the hold stages
 r13,cf36d9c,bench and mutants,,,,,,,,seed-3 draw 25 of 30 (bar 26); default draw passes; workload mix 1 in 16 at 50.32 mW
+r14,6c2d63b,sign-off (zdec and zdec-shift),-0.0257,,-0.0395 (func FF),0,0 (router); signoff drc passed,9171,72181,IR and clock pin slew pass (rows removed); slack and electrical open; chain simulation passes; shift hold fails inside groups 1 and 3 and at the mem_req_ready port

@@ -1,51 +1,51 @@
 name,figure,value
 zdec,bench_cold_fill_cycles_per_tile,55.58
 zdec,bench_compressed_fill_cycles_per_tile,2.01
-zdec,bench_cycles,7593
+zdec,bench_cycles,11608
 zdec,bench_evaluators,16
 zdec,bench_hit_latency_cycles,8
 zdec,bench_hit_samples_per_kcycle,16000
 zdec,bench_raw_fill_cycles_per_tile,8.05
 zdec,bench_shift_end_ns,11698
 zdec,bench_shift_start_ns,1697
-zdec,bench_workload_end_ns,7594
+zdec,bench_workload_end_ns,11609
 zdec,bench_workload_start_ns,939
-zdec,cell_area_um2,9187.62
+zdec,cell_area_um2,9171.18
 zdec,core_area_um2,44607.8
 zdec,die_area_um2,46489.7
-zdec,excepted_endpoints,29913
+zdec,excepted_endpoints,30039
 zdec,exceptions,19
 zdec,hit_samples_per_evaluator_kcycle,1000
-zdec,hold_slack_ns,-0.036335
+zdec,hold_slack_ns,-0.039518
 zdec,max_delays_ns,1
 zdec,period_ns,1
-zdec,power_mw,48.5167
-zdec,setup_slack_ns,-0.022824
+zdec,power_mw,50.6048
+zdec,setup_slack_ns,-0.025709
 zdec,synth_cells,57660
-zdec,timed_endpoints,66681
-zdec,wire_length_um,704925
+zdec,timed_endpoints,66797
+zdec,wire_length_um,703205
 zdec-shift,bench_cold_fill_cycles_per_tile,55.58
 zdec-shift,bench_compressed_fill_cycles_per_tile,2.01
-zdec-shift,bench_cycles,4005
+zdec-shift,bench_cycles,6108
 zdec-shift,bench_evaluators,16
 zdec-shift,bench_hit_latency_cycles,8
 zdec-shift,bench_hit_samples_per_kcycle,16000
 zdec-shift,bench_raw_fill_cycles_per_tile,8.05
 zdec-shift,bench_shift_end_ns,11698
 zdec-shift,bench_shift_start_ns,1697
-zdec-shift,bench_workload_end_ns,7594
+zdec-shift,bench_workload_end_ns,11609
 zdec-shift,bench_workload_start_ns,939
-zdec-shift,cell_area_um2,9187.62
+zdec-shift,cell_area_um2,9171.18
 zdec-shift,core_area_um2,44607.8
 zdec-shift,die_area_um2,46489.7
-zdec-shift,excepted_endpoints,29913
+zdec-shift,excepted_endpoints,30039
 zdec-shift,exceptions,19
 zdec-shift,hit_samples_per_evaluator_kcycle,1000
-zdec-shift,hold_slack_ns,-0.036335
+zdec-shift,hold_slack_ns,-0.039518
 zdec-shift,max_delays_ns,1
 zdec-shift,period_ns,1
-zdec-shift,power_mw,14.3396
-zdec-shift,setup_slack_ns,-0.022824
+zdec-shift,power_mw,14.3732
+zdec-shift,setup_slack_ns,-0.025709
 zdec-shift,synth_cells,57660
-zdec-shift,timed_endpoints,66681
-zdec-shift,wire_length_um,704925
+zdec-shift,timed_endpoints,66797
+zdec-shift,wire_length_um,703205

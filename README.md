@@ -6,21 +6,18 @@ samples (512 bits). Tiles are stored as planes, as a palette or raw, and misses 
 interface whose returns come back out of order. The block is hardened flat in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C),
 with about 58,000 cells after synthesis and 14 SRAM macros.
 
-![zdec: the 14 SRAM macros (navy), the cell rows between them and the M8 and M9 power mesh (orange and yellow), after global route in r11](runs/images/zdec_layout.png)
+![zdec: the 14 SRAM macros (navy), the cell rows between them and the M8 and M9 power mesh (orange and yellow), drawn from the final database of r14](runs/images/zdec_layout.png)
 
-The design is **not signed off**, and release 1.0 is not declared. The last full sign-off is run r10 (`make signoff`
-from end to end at commit dee15ba): `zdec` OPEN with 25 checks passed, and `zdec-shift` failing only on a pending row
-that has since been rekeyed. Its misses are in `signoff/pending` with their figures and causes: setup by 23 ps on 10
-paths, hold by 36 ps in capture and shift and by 14 ps on one port path in func, 79 clock pins and 64 data pins over the
-slew limits, and a static IR drop of 4.1% against 2.4% in the func workload.
+The design is **not signed off**, and release 1.0 is not declared. The last full sign-off is run r14 (`make signoff`
+from synthesis to both `signoff` runs, commit 6c2d63b, record in `runs/r14-leaves-and-chains.rst`): `zdec` and
+`zdec-shift` both ended SIGNOFF FAIL, on the two pending rows for IR drop and clock pin slew, which no longer had
+anything failing under them and have since been removed. Static IR drop (func 1.43% VDD and 1.24% VSS, an estimate),
+clock pin slew, routing, DRC, LVS and the chain simulation on the final netlist pass. Still open, in `signoff/pending`
+with their figures and causes: setup by 25.7 ps on 22 paths, hold by 39.5 ps in func and 37.1 ps in capture and shift
+(the `mem_req_ready` port registers, clocked about 100 ps after the port reference), ring crossings by 15.1 ps in
+the test modes, 220 data pins over the slew limit at SS, and shift hold inside groups 1 and 3. Sign-off was not run
+again after the two rows were removed, so OPEN on slack and electrical is the expected verdict, not a measured one.
 
-Since r10 the power grid has M8 and M9 meshes over the whole core, derived in `doc/plan.rst` from r10's drop split by
-layer. On r11's global-route database the IR estimate (`scripts/ir_estimate.tcl`, which reproduces sign-off's r10
-figure exactly) is 1.15% on VDD and 1.11% on VSS at r10's cell powers, about 1.2% at the new workload's 50.3 mW. Run r11
-also split clock gates at the cache columns, which cut the register clock pins over 60 ps at SS from 155 (r12, the
-same tree stage without the split) to 33. Both runs miss func hold at global route by about 57 ps at FF, with or
-without the split, on lane clocks that global-route wires make later than the tree stage estimated. Neither run has
-reached sign-off; r11's detailed route is in its record.
 The specification is in `doc/` (start with `doc/plan.rst`), and the runs are recorded in `runs/`.
 
 ## RTL freeze
@@ -42,17 +39,16 @@ reason from a report, a review finding or a failing test.
 | Utilization at floorplan | 47% | 47.00% | r08 |
 | Outline | 3:2, long edges east and west | 172.10 x 259.20 um core (1.51) | r08 |
 | Placed setup at SS | within about 50 ps of 1.0 ns | met, worst slack +6.6 ps with ideal clocks | r08 |
-| SLVT share | at most 32% of cells | 2.06% on the final database | r10 |
-| Group clock trees in func | balanced | means within 11.9 ps at SS and 18.7 ps at FF on the final database | r09 |
+| SLVT share | at most 32% of cells | 2.10% on the final database | r14 |
+| Group clock trees in func | balanced | means within 12.1 ps at SS and 9.6 ps at FF on the final database | r14 |
 | Ring tree in the test modes | balanced to group 3 below the muxes | 283.4 against 288.7 ps at SS after global route | r09 |
-| Routing | global route without overflow, detailed route clean | no overflow; detailed route clean (no marker, no antenna violation) | r09 |
-| Setup in every mode, SS and FF, extracted | no violation | -22.8 ps on 10 endpoints (func, SS) | r10 `signoff` |
-| Hold in every mode, SS and FF, extracted | no violation | func -13.6 ps (1 to 4 endpoints), capture -36.3 ps (97 to 118), shift -36.3 ps (97 to 118) | r10 `signoff` |
-| Clock pin slew at TT | at most 60 ps | 109.6 ps, 79 of 8,130 pins over | r10 `signoff` |
-| Static IR drop per rail | 2.4% at the workload's power | func 4.12% VSS and 3.84% VDD (estimate); shift passes | r10 `signoff` |
-| Static IR drop per rail, before sign-off | 2.4% at the workload's power | 1.15% VDD and 1.11% VSS at r10's cell powers (47.75 mW) on the global-route database of the new grid (estimate) | r11 `scripts/ir_estimate.tcl` |
-| Hold in shift at each group hop | no violation | every hop between groups met at SS and FF (at least 1,199.6 ps); inside groups -36.3 ps at FF on 115 endpoints of group 3 | r10 |
-| Chain simulation | passes on the final netlist | passes: 16 chains of 508 or 509 flops, 8,130 bits loaded, captured and unloaded with no mismatch | r10 |
+| Routing | global route without overflow, detailed route clean | no overflow; detailed route clean (no marker, no antenna violation); sign-off DRC and LVS pass | r14 |
+| Setup in every mode, SS and FF, extracted | no violation | -25.7 ps on 22 endpoints (func, SS) | r14 `signoff` |
+| Hold in every mode, SS and FF, extracted | no violation | func -39.5 ps at FF (167 endpoints), capture and shift -37.1 ps at FF (101) and -15.1 ps at SS (70) | r14 `signoff` |
+| Clock pin slew at TT | at most 60 ps | met | r14 `signoff` |
+| Static IR drop per rail | 2.4% at the workload's power | func 1.43% VDD and 1.24% VSS at 50.6 mW, shift 0.49% and 0.46% at 14.4 mW (estimates) | r14 `signoff` |
+| Hold in shift at each group hop | no violation | every hop between groups met at SS and FF; inside groups -37.1 ps at FF (scan_clk0, 17 endpoints), -15.1 ps at SS (scan_clk3, 67) | r14 `scripts/check_shift_hold.tcl` |
+| Chain simulation | passes on the final netlist | passes: 8,130 bits shifted through with no mismatch | r14 |
 | Four-state reset simulation | no control output unknown after reset | passes | CI |
 | Coverage | 90% of lines and branches | 100% of both (in CI) | CI |
 
@@ -72,7 +68,7 @@ The project needs the installed `signoff` command (the sign-off tool; `signoff h
 | `make bench` | every bench run on the RTL in Verilator |
 | `make model` | the two Murphi models (outside CI) |
 | `make place` | synthesis through detailed placement, with the layout picture and the floorplan check |
-| `make final`, `make gds` | the clock tree, global route, the two hold stages (pins fed from data ports, then chain hops in shift), detailed route, fill and final database, and the GDS |
+| `make final`, `make gds` | the clock tree, global route, the three stages after it (slow clock leaves, then hold at pins fed from data ports and between registers, then chain hops and ring crossings in shift), detailed route, fill and final database, and the GDS |
 | `make eco` | the timing ECO on the routed database: repairs inside an incremental global route on extracted wires (`5_2_eco_place`), then an incremental detailed route and a verdict (`5_2_eco`) that keeps the ECO only when no class got worse; not in the chain to fill, since its route has not yet run to the end |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF (one session a corner), netlist, SPEF and the mode SDC in `build/handoff/` |
 | `make signoff` | everything above from a clean checkout, then both `signoff` runs side by side and, beside them on two threads, our own checks: the floorplan check, SLVT share, shift-mode hold by hop at SS and FF, the chain simulation on the final netlist and the four-state reset check |
