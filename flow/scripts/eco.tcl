@@ -30,6 +30,7 @@ read_clocked_constraints
 source [file join [file dirname [info script]] test_ports.tcl]
 report_corner_timing 5_2_eco_before
 set func_before [func_figures]
+set capture_baseline [hold_baseline $capture_misses]
 
 # eco_route.tcl judges the routed result against these figures, with the
 # router markers and antenna violations of the input route.
@@ -91,16 +92,24 @@ est::set_parasitics_src placement
 global_route -start_incremental -allow_congestion
 
 repair_step repair_design -verbose
-repair_step repair_timing -setup -max_passes 2 -max_iterations 200 -verbose
-repair_step repair_timing -hold -hold_margin $hold_margin -max_passes 2 -max_iterations 300 -verbose
+# Buffer removal stays out: on r14's route the incremental global route lost
+# the segments of a net that a removed buffer had joined (GRT-0703).
+repair_step repair_timing -setup -skip_buffer_removal -max_passes 2 -max_iterations 200 -verbose
+repair_step repair_timing -hold -skip_buffer_removal -hold_margin $hold_margin -max_passes 2 -max_iterations 300 -verbose
 
 report_worst_slack -max
 report_worst_slack -min
 
-# Capture hold, with buffers at the pins that the capture session listed,
-# within the func setup slack at each pin. It comes last, because insert_buffer
-# outside the resizer leaves the new nets without parasitics until the route.
-mend_capture_hold $capture_misses $hold_margin
+# Hold that the resizer left, then capture hold at the pins that the capture
+# session listed, each with chains on the branch that setup pays for. They
+# come last, because insert_buffer outside the resizer leaves the new nets
+# without parasitics until the route.
+set func_misses [hold_misses $hold_margin]
+puts "func hold under $hold_margin ps after the resizer: [dict size $func_misses] endpoints"
+mend_hold_branches $func_misses [hold_baseline $func_misses] $hold_margin hold_branch
+mend_hold_branches $capture_misses $capture_baseline $hold_margin hold_capture
+report_worst_slack -max
+report_worst_slack -min
 
 # Placement of the new and resized cells
 # Every other cell is locked for the call, so that it keeps its place and its wires.

@@ -144,52 +144,61 @@ proc repair_step { args } {
   error "[lindex $args 0] stopped with RSZ-0074 twenty times"
 }
 
-# Delay of one BUFx2_ASAP7_75t_L hold buffer at a single pin (ps), from the
-# chain buffers of run r09 in sign-off's reports: 18 to 21 ps at SS and 10 to
-# 12 at FF. The lower figures count the buffers that a miss needs, the upper
-# one at SS what a buffer takes from func setup.
-set mend_cell BUFx2_ASAP7_75t_L
-set mend_delay_ss 18.0
-set mend_delay_ff 10.0
-set mend_cost_ss 24.0
-# Func setup slack that a mended pin keeps at SS (ps), and buffers at most at one pin
-set mend_setup_reserve 10.0
-set mend_most 6
+# Hold chains on the branch of a hold path that setup can pay for
+#
+# repair_timing -hold puts its buffers at the endpoint, where every path into
+# it pays for them. On r14's route the port registers of mem_req_id and
+# mem_req_addr kept 9 to 20 ps of setup slack at their D pins, too little for
+# a buffer, while the hold path from mem_req_ready enters their last gate on
+# a pin with about 90 ps. So a chain goes on the first pin of the worst hold
+# path, walking back from the endpoint, whose own setup slack pays for it.
 
-# The pin that a hold buffer goes in front of: the endpoint itself, or for an
-# output port the input of the buffer that drives only that port. Empty where
-# there is none.
-proc mend_pin { name } {
-  set port [get_ports -quiet $name]
-  if { [llength $port] == 0 } {
-    return [get_pins $name]
-  }
-  set net [[ord::get_db_block] findNet [get_full_name [get_nets -of_objects $port]]]
-  if { $net eq "NULL" || [llength [$net getITerms]] != 1 } {
-    return {}
-  }
-  set driver [$net getFirstOutput]
-  if { $driver eq "NULL" } {
-    return {}
-  }
-  set inst [$driver getInst]
-  set cell [lindex [get_lib_cells */[[$inst getMaster] getName]] 0]
-  if { ![get_property $cell is_buffer] } {
-    return {}
-  }
-  foreach iterm [$inst getITerms] {
-    if { [$iterm isInputSignal] } {
-      return [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+# HB4xp67 delays by about 27 ps at FF and 50 at SS; BUFx2 by about 10 and 19.
+# Each cell costs setup 1.1 times its SS delay (the late derate and its
+# wire), and a pin keeps 10 ps of its setup slack. The walk looks at most 12
+# input pins back.
+set branch_cells [list HB4xp67_ASAP7_75t_L 27.0 50.0 BUFx2_ASAP7_75t_L 10.0 19.0]
+set branch_cost_factor 1.1
+set branch_setup_reserve 10.0
+set branch_depth 12
+
+# The cell pins of the worst hold path to a pin at one corner, endpoint
+# first: a list of pin name and cell. Ports are left out.
+proc hold_path_pins { pin corner } {
+  sta::redirect_string_begin
+  report_checks -path_delay min -scenes $corner -to $pin -fields input_pins -digits 2
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text \n] {
+    if { [regexp {data arrival time} $line] } {
+      break
+    }
+    if { [regexp {^\s+-?[0-9.]+\s+-?[0-9.]+\s+[v^]\s+(\S+)\s+\((\S+)\)} $line -> name cell]
+         && $cell ne "in" && $cell ne "out" } {
+      set pins [linsert $pins 0 $name $cell]
     }
   }
-  return {}
+  return $pins
 }
 
-# Func setup slack at SS through a pin (ps); a large figure where no path is constrained
-proc func_setup_slack { pin } {
-  if { [get_property $pin is_register_clock] } {
+# Hold slack at a pin or port in one scene (ps), a large figure where none is timed
+proc hold_slack_at { name corner } {
+  set object [get_pins -quiet $name]
+  if { [llength $object] == 0 } {
+    set object [get_ports -quiet $name]
+  }
+  if { [llength $object] == 0 } {
+    error "$name is neither a pin nor a port"
+  }
+  set paths [find_timing_paths -path_delay min -scenes $corner -to $object]
+  if { [llength $paths] == 0 } {
     return 1e6
   }
+  get_property [lindex $paths 0] slack
+}
+
+# Setup slack at SS of the worst path through a pin (ps)
+proc setup_through { pin } {
   set paths [find_timing_paths -path_delay max -scenes SS -through $pin]
   if { [llength $paths] == 0 } {
     return 1e6
@@ -197,47 +206,153 @@ proc func_setup_slack { pin } {
   get_property [lindex $paths 0] slack
 }
 
-# Buffers in front of each listed pin, as many as its worse corner needs to
-# reach the margin, while its func setup slack keeps the reserve
-proc mend_capture_hold { misses margin } {
-  global mend_cell mend_delay_ss mend_delay_ff mend_cost_ss mend_setup_reserve mend_most
-  set inserted 0
-  set mended 0
-  set short {}
-  dict for { name slacks } $misses {
-    set count 0
-    dict for { corner slack } $slacks {
-      set delay [expr { $corner eq "SS" ? $mend_delay_ss : $mend_delay_ff }]
-      set count [expr { max($count, int(ceil(($margin - $slack) / $delay))) }]
-    }
-    set count [expr { min($count, $mend_most) }]
-    set pin [mend_pin $name]
-    if { $pin eq {} } {
-      lappend short "$name (no pin to buffer)"
-      continue
-    }
-    set setup [func_setup_slack $pin]
-    set allowed [expr { int(floor(($setup - $mend_setup_reserve) / $mend_cost_ss)) }]
-    if { $allowed < $count } {
-      lappend short [format "%s (needs %d, func setup %.1f ps allows %d)" $name $count $setup $allowed]
-      set count [expr { max($allowed, 0) }]
-    }
-    for { set i 0 } { $i < $count } { incr i } {
-      insert_buffer -buffer_cell $mend_cell -net [get_nets -of_objects $pin] -load_pins $pin \
-        -buffer_name hold_test -net_name hold_test_net
-    }
-    incr inserted $count
-    if { $count > 0 } {
-      incr mended
+# Cells for a hold need of ff and ss ps, within a setup cost of spare ps at SS:
+# a list of cells, HB4 first, topped up with BUFx2
+proc branch_chain { need_ff need_ss spare } {
+  lassign $::branch_cells slow slow_ff slow_ss fast fast_ff fast_ss
+  set cells {}
+  set got_ff 0.0
+  set got_ss 0.0
+  set cost 0.0
+  while { $got_ff < $need_ff || $got_ss < $need_ss } {
+    if { $need_ff - $got_ff > $fast_ff && $cost + $slow_ss * $::branch_cost_factor <= $spare } {
+      lappend cells $slow
+      set got_ff [expr { $got_ff + $slow_ff }]
+      set got_ss [expr { $got_ss + $slow_ss }]
+      set cost [expr { $cost + $slow_ss * $::branch_cost_factor }]
+    } elseif { $cost + $fast_ss * $::branch_cost_factor <= $spare } {
+      lappend cells $fast
+      set got_ff [expr { $got_ff + $fast_ff }]
+      set got_ss [expr { $got_ss + $fast_ss }]
+      set cost [expr { $cost + $fast_ss * $::branch_cost_factor }]
+    } else {
+      break
     }
   }
-  puts "capture hold: $inserted buffers at $mended pins"
-  puts "capture hold left short at [llength $short] pins"
+  list $cells $got_ff $got_ss
+}
+
+# This session's hold slack at each pin and corner of misses (pin -> {corner
+# slack ...}), so that the delay added later can be read off it
+proc hold_baseline { misses } {
+  set baseline [dict create]
+  dict for { name slacks } $misses {
+    dict for { corner slack } $slacks {
+      dict set baseline $name $corner [hold_slack_at $name $corner]
+    }
+  }
+  return $baseline
+}
+
+# Endpoints of this session under the margin at SS or FF (pin -> {corner slack ...})
+proc hold_misses { margin } {
+  set misses [dict create]
+  foreach corner {SS FF} {
+    foreach path [find_timing_paths -path_delay min -scenes $corner -group_path_count 100000 \
+                    -endpoint_path_count 1 -slack_max $margin] {
+      dict set misses [get_full_name [get_property $path endpoint]] $corner [get_property $path slack]
+    }
+  }
+  return $misses
+}
+
+# For each endpoint of misses, the chain goes in front of the first pin on its
+# worst hold path, walking back from the endpoint, whose setup slack at SS
+# pays for all of it; where none does, in front of the pin that pays for
+# most. The misses may come from a scan mode's session, and a chain in front
+# of one endpoint may serve others on its path, so the need of each is cut
+# by the gain in this session's hold slack since the baseline. Returns the
+# cells inserted.
+proc mend_hold_branches { misses baseline margin prefix } {
+  set inserted 0
+  set full 0
+  set partial 0
+  set short {}
+  dict for { name slacks } $misses {
+    set need_ff 0.0
+    set need_ss 0.0
+    set corner FF
+    set worst 1e6
+    dict for { c slack } $slacks {
+      set gained [expr { [hold_slack_at $name $c] - [dict get $baseline $name $c] }]
+      set slack [expr { $slack + max($gained, 0.0) }]
+      set need [expr { $margin - $slack }]
+      if { $c eq "FF" } {
+        set need_ff [expr { max($need_ff, $need) }]
+      } else {
+        set need_ss [expr { max($need_ss, $need) }]
+      }
+      if { $slack < $worst } {
+        set worst $slack
+        set corner $c
+      }
+    }
+    if { $need_ff <= 0 && $need_ss <= 0 } {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if { [llength $pin] == 0 } {
+      lappend short "$name (not a pin)"
+      continue
+    }
+    # Where this session times no hold path to the pin, as on the ring's
+    # crossings into clk that only the scan modes time, the chain goes in
+    # front of the endpoint itself.
+    set path [hold_path_pins $pin $corner]
+    if { [llength $path] == 0 } {
+      set path [list $name endpoint]
+    }
+    set best {}
+    set depth 0
+    foreach { path_pin cell } $path {
+      set candidate [get_pins $path_pin]
+      if { [get_property $candidate direction] ne "input" || [get_property $candidate is_register_clock] } {
+        continue
+      }
+      if { [incr depth] > $::branch_depth } {
+        break
+      }
+      set spare [expr { [setup_through $candidate] - $::branch_setup_reserve }]
+      lassign [branch_chain $need_ff $need_ss $spare] cells got_ff got_ss
+      if { [llength $cells] == 0 } {
+        continue
+      }
+      set complete [expr { $got_ff >= $need_ff && $got_ss >= $need_ss }]
+      if { $complete } {
+        set best [list $candidate $cells $got_ff $got_ss 1]
+        break
+      }
+      if { $best eq {} || $got_ff + $got_ss > [lindex $best 2] + [lindex $best 3] } {
+        set best [list $candidate $cells $got_ff $got_ss 0]
+      }
+    }
+    if { $best eq {} } {
+      lappend short [format "%s (%.1f ps at %s, no pin on its path has setup slack for a cell)" $name $worst $corner]
+      continue
+    }
+    lassign $best candidate cells got_ff got_ss complete
+    lassign [[sta::sta_to_db_pin $candidate] getAvgXY] found x y
+    set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    foreach cell $cells {
+      insert_buffer -buffer_cell $cell -net [get_nets -of_objects $candidate] -load_pins $candidate \
+        -location $location -buffer_name $prefix -net_name ${prefix}_net
+    }
+    incr inserted [llength $cells]
+    if { $complete } {
+      incr full
+    } else {
+      incr partial
+      lappend short [format "%s (%.1f ps at %s; %d cells at %s give %.1f ps at FF and %.1f at SS)" \
+        $name $worst $corner [llength $cells] [get_full_name $candidate] $got_ff $got_ss]
+    }
+  }
+  puts "branch hold: $inserted cells, $full endpoints mended in full, $partial in part"
+  puts "branch hold left short at [llength $short] endpoints"
   foreach line $short {
     puts "  short: $line"
   }
+  return $inserted
 }
-
 # Each instance's master, location and orientation, and each net's pins, to
 # find what the repairs changed
 proc instance_states { } {
