@@ -13,3 +13,4 @@ r11,8dde3c7,detailed route past its 4th iteration (full M8 and M9 grid; split cl
 r12,8dde3c7 (its tree and global route edits not kept),global route (port stage stopped with GRT-0183),-0.0135 (func SS),,-0.0567 (func FF),0,,,72719,tree stage without the split: 155 clock pins over 60 ps at SS; IR estimate 1.36% and 1.37% before the hold stages
 r13,cf36d9c,bench and mutants,,,,,,,,seed-3 draw 25 of 30 (bar 26); default draw passes; workload mix 1 in 16 at 50.32 mW
 r14,6c2d63b,sign-off (zdec and zdec-shift),-0.0257,,-0.0395 (func FF),0,0 (router); signoff drc passed,9171,72181,IR and clock pin slew pass (rows removed); slack and electrical open; chain simulation passes; shift hold fails inside groups 1 and 3 and at the mem_req_ready port
+r15,c89d329,routed ECO on r14's route (rejected by its verdict),-0.01246 (func SS; flow extraction of the ECO route),-0.10656,-0.01681 (func FF),,730 router markers after the ECO route,,72722,capture and shift hold met at SS and -13.3 ps at FF; slew 10 violations (222 before); the verdict kept r14's route for fill; sign-off not run

@@ -18,6 +18,13 @@ with their figures and causes: setup by 25.7 ps on 22 paths, hold by 39.5 ps in 
 the test modes, 220 data pins over the slew limit at SS, and shift hold inside groups 1 and 3. Sign-off was not run
 again after the two rows were removed, so OPEN on slack and electrical is the expected verdict, not a measured one.
 
+Run r15 ran the routed timing ECO (`make eco`) on r14's route (record in `runs/r15-routed-eco.rst`). On the flow's
+extraction of the ECO's route, func setup went from -25.7 to -12.5 ps at SS, hold met at SS in every mode and went
+from -39.7 to -16.8 ps at FF in func and from -36.3 to -13.3 ps in capture and shift, and slew violations from 222
+to 10; what is left lies at the `mem_req_ready` port registers, whose clocks the tree stage must fix. Its detailed
+route kept 730 router markers, about half of them kept clock wires against the supply rails, so the ECO's verdict kept
+r14's route, the ECO stays out of the chain to fill, and sign-off was not run on it.
+
 The specification is in `doc/` (start with `doc/plan.rst`), and the runs are recorded in `runs/`.
 
 ## RTL freeze
@@ -69,7 +76,7 @@ The project needs the installed `signoff` command (the sign-off tool; `signoff h
 | `make model` | the two Murphi models (outside CI) |
 | `make place` | synthesis through detailed placement, with the layout picture and the floorplan check |
 | `make final`, `make gds` | the clock tree, global route, the three stages after it (slow clock leaves, then hold at pins fed from data ports and between registers, then chain hops and ring crossings in shift), detailed route, fill and final database, and the GDS |
-| `make eco` | the timing ECO on the routed database: repairs inside an incremental global route on extracted wires (`5_2_eco_place`), then an incremental detailed route and a verdict (`5_2_eco`) that keeps the ECO only when no class got worse; not in the chain to fill, since its route has not yet run to the end |
+| `make eco` | the timing ECO on the routed database: repairs inside an incremental global route on extracted wires (`5_2_eco_place`), then an incremental detailed route and a verdict (`5_2_eco`) that keeps the ECO only when no class got worse; not in the chain to fill, since its route in r15 kept 730 router markers |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF (one session a corner), netlist, SPEF and the mode SDC in `build/handoff/` |
 | `make signoff` | everything above from a clean checkout, then both `signoff` runs side by side and, beside them on two threads, our own checks: the floorplan check, SLVT share, shift-mode hold by hop at SS and FF, the chain simulation on the final netlist and the four-state reset check |
 | `make ir-maps` | drop maps per rail and workload (`runs/images/ir_*.png`) and the worst place of each (`runs/ir_worst.txt`) from the last `signoff` runs' IR files |
