@@ -89,23 +89,30 @@ the guides. After the first attempt's iteration 0 the router's table gave most o
 (395 on M3, 261 on M5, 239 on M2), metal spacing (527 on M2) and end-of-line keep-outs (234 on M3, 189 on M2).
 
 The retry then dropped to 737 violations in its fourth iteration (18.6 minutes) and stayed at 730 from the fifth:
-the fifth and sixth took 54 and 14 s, every later one under a second, and none changed anything, and the router ended at its last iteration,
-3 hours 18 minutes (11,893 s) after the stage started, with a peak of 36.5 GB.
+the fifth and sixth took 54 and 14 s, every later one under a second, and none changed anything, and the router
+ended at its last iteration, 3 hours 18 minutes (11,893 s) after the stage started, with a peak of 36.5 GB.
 
 The 730 markers left
 --------------------
 
 ``build/zdec/reports/5_2_eco_drc.rpt`` lists them: 486 metal spacing faults on M2, 93 on M1, 38 shorts on M2, 30
 end-of-line keep-outs on M2 and 19 shorts on M3, the rest fewer than 20 each. 484 of them name VDD or VSS as one of
-the two sources, 454 name a clock net, and 386 both: a clock net's wire against a supply rail, for example
-``VSS`` against ``delaynet_17_clk`` on M2 at (26.06, 217.09) um. Of the 513 signal nets named, 329 kept their wires
-from r14's route in the ECO's database (231 of them clock nets) and 66 were routed by the ECO; 225 carry a
-non-default rule (the tree's double spacing). So most markers sit on wires that the ECO did not touch and that r14's
-route left clean, and on which sign-off's DRC of r14 passed. A reading, not yet tested: the router judges the kept
-wires of the clock nets otherwise than when it drew them (for example under their non-default rule's double
-spacing), and since those wires are kept it neither rips them up nor counts them mended. Two remedies to try: take the rule off every
+the two sources, 454 name a clock net, and 386 both: a clock net's wire against a supply rail, for example ``VSS``
+against ``delaynet_17_clk`` on M2 at (26.06, 217.09) um. Of the 513 signal nets named, 329 kept their wires from
+r14's route in the ECO's database (231 of them clock nets) and 66 were routed by the ECO; 225 carry a non-default
+rule (the tree's double spacing). So most markers sit on wires that the ECO did not touch and that r14's route left
+clean, and on which sign-off's DRC of r14 passed. A reading, not yet tested: the router judges the kept wires of the
+clock nets otherwise than when it drew them (for example under their non-default rule's double spacing), and since
+those wires are kept it neither rips them up nor counts them mended. Two remedies to try: take the rule off every
 net that keeps its wires before the ECO route (the rule steers the router only), or take the wires off the clock
 nets beside the new cells and let them be routed again.
+
+The first was tried on the rejected route itself, in a scratch session outside the flow: ``read_db`` of
+``5_2_eco_rejected.odb``, ``setNonDefaultRule NULL`` on the 374 nets that carry the tree's rule (``CTS_NDR_0``),
+and ``detailed_route`` with the stage's options on 12 threads. The router's first iteration ended with no violation,
+and the route took 1,159 s (19 minutes, 29.4 GB peak). The session did not write its database, so that route was
+neither extracted nor judged. ``flow/scripts/eco_route.tcl`` now takes the rule off every net before its route;
+the ECO route with that change has not run.
 
 Verdict
 -------
@@ -137,6 +144,13 @@ layout picture of that rejected route, drawn by ``flow/scripts/final_image.tcl``
 ``runs/images/zdec_r15_eco_route.png``. Fill still reads ``5_2_route.odb``: the ECO goes into the chain once its route
 is clean and no class is worse, and ``make eco`` runs it alone until then. Sign-off was not run on r15, since the
 verdict kept r14's route; r14's sign-off figures stand in ``signoff/pending`` and the README.
+
+With the pending rows of this commit, ``signoff run signoff/zdec.toml --only slack,electrical`` (its own ``--out``,
+three cores) on r14's final database, the one that fill builds from the kept route, gave ``OPEN`` for both checks:
+slack 44 of 54 items passed, electrical 10 of 19, each miss under its pending row, with the same figures as r14's
+sign-off (setup -25.709 ps on 22 endpoints, hold -39.518 ps on 167 at FF, slew 220 pins at SS). The verdict that
+r14 left as expected after its two stale rows went is so measured for ``zdec``'s slack and electrical checks; the
+other checks and ``zdec-shift`` were not run again.
 
 The figures of the ECO route rest on a route with 730 markers, the SRAMs' typical-only views and the flow's derates,
 so they are estimates of what a clean ECO route would give, not sign-off figures. What is left lies at the

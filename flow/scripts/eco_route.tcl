@@ -25,6 +25,22 @@ if { [design_is_routed] } {
     error "the database holds no global route"
   }
   file delete -force $drc_report
+
+  # The tree's non-default rule (CTS_NDR_0, on 374 clock nets) steers the
+  # router only. With it on nets that kept their wires, r15's ECO route ended
+  # with 730 markers that no iteration mended, about half of them kept clock
+  # wires against the supply rails; with the rule taken off those nets, one
+  # more detailed_route on that route cleared every marker in 19 minutes. The
+  # kept wires stay as drawn, and a clock net that is routed again gets the
+  # default rule.
+  set ruled 0
+  foreach net [$block getNets] {
+    if { [$net getNonDefaultRule] ne "NULL" } {
+      $net setNonDefaultRule NULL
+      incr ruled
+    }
+  }
+  puts "non-default rule taken off $ruled nets"
   set start [clock seconds]
 
   # A pin without an access point (DRT-1231) stops the router. When that pin

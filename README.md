@@ -15,15 +15,18 @@ anything failing under them and have since been removed. Static IR drop (func 1.
 clock pin slew, routing, DRC, LVS and the chain simulation on the final netlist pass. Still open, in `signoff/pending`
 with their figures and causes: setup by 25.7 ps on 22 paths, hold by 39.5 ps in func and 37.1 ps in capture and shift
 (the `mem_req_ready` port registers, clocked about 100 ps after the port reference), ring crossings by 15.1 ps in
-the test modes, 220 data pins over the slew limit at SS, and shift hold inside groups 1 and 3. Sign-off was not run
-again after the two rows were removed, so OPEN on slack and electrical is the expected verdict, not a measured one.
+the test modes, 220 data pins over the slew limit at SS, and shift hold inside groups 0, 1 and 3. After the two rows
+were removed, `signoff run --only slack,electrical` on r14's final database gave OPEN for both checks with the same
+figures (recorded in `runs/r15-routed-eco.rst`); the full run of both variants was not repeated.
 
 Run r15 ran the routed timing ECO (`make eco`) on r14's route (record in `runs/r15-routed-eco.rst`). On the flow's
 extraction of the ECO's route, func setup went from -25.7 to -12.5 ps at SS, hold met at SS in every mode and went
 from -39.7 to -16.8 ps at FF in func and from -36.3 to -13.3 ps in capture and shift, and slew violations from 222
 to 10; what is left lies at the `mem_req_ready` port registers, whose clocks the tree stage must fix. Its detailed
 route kept 730 router markers, about half of them kept clock wires against the supply rails, so the ECO's verdict kept
-r14's route, the ECO stays out of the chain to fill, and sign-off was not run on it.
+r14's route, the ECO stays out of the chain to fill, and sign-off was not run on it. With the tree's non-default rule
+taken off its nets, one more detailed route of that route cleared every marker in 19 minutes (a trial outside the
+flow, not judged); the ECO stage now does that before its route, which has not yet run with it.
 
 The specification is in `doc/` (start with `doc/plan.rst`), and the runs are recorded in `runs/`.
 
