@@ -95,7 +95,10 @@ repair_step repair_design -verbose
 # Buffer removal stays out: on r14's route the incremental global route lost
 # the segments of a net that a removed buffer had joined (GRT-0703).
 repair_step repair_timing -setup -skip_buffer_removal -max_passes 2 -max_iterations 200 -verbose
-repair_step repair_timing -hold -skip_buffer_removal -hold_margin $hold_margin -max_passes 2 -max_iterations 300 -verbose
+# Hold buffers keep the setup reserve of the branch mends below (eco_mend.tcl),
+# since the route takes setup from what the estimate promised.
+repair_step repair_timing -hold -skip_buffer_removal -hold_margin $hold_margin -setup_margin $branch_setup_reserve \
+  -max_passes 2 -max_iterations 300 -verbose
 
 report_worst_slack -max
 report_worst_slack -min

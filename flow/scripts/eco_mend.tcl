@@ -155,11 +155,17 @@ proc repair_step { args } {
 
 # HB4xp67 delays by about 27 ps at FF and 50 at SS; BUFx2 by about 10 and 19.
 # Each cell costs setup 1.1 times its SS delay (the late derate and its
-# wire), and a pin keeps 10 ps of its setup slack. The walk looks at most 12
+# wire), and a pin keeps 20 ps of its setup slack. The walk looks at most 12
 # input pins back.
+# The reserve covers what the route takes from the estimate on the port
+# registers' paths: in r15 the estimated worst setup after the repairs was
+# -2.2 ps and the routed one -12.5 ps, and in r16's first route
+# mem_req_addr[10] ended at -15.6 ps of setup at SS with +18.2 ps of hold at
+# FF after a hold buffer of repair_timing, which then kept no setup margin.
+# eco.tcl gives repair_timing -hold the same reserve as its setup margin.
 set branch_cells [list HB4xp67_ASAP7_75t_L 27.0 50.0 BUFx2_ASAP7_75t_L 10.0 19.0]
 set branch_cost_factor 1.1
-set branch_setup_reserve 10.0
+set branch_setup_reserve 20.0
 set branch_depth 12
 
 # The cell pins of the worst hold path to a pin at one corner, endpoint
