@@ -6,27 +6,25 @@ samples (512 bits). Tiles are stored as planes, as a palette or raw, and misses 
 interface whose returns come back out of order. The block is hardened flat in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C),
 with about 58,000 cells after synthesis and 14 SRAM macros.
 
-![zdec: the 14 SRAM macros (navy), the cell rows between them and the M8 and M9 power mesh (orange and yellow), drawn from the final database of r14](runs/images/zdec_layout.png)
+![zdec: the 14 SRAM macros (navy), the cell rows between them and the M8 and M9 power mesh (orange and yellow), drawn from the final database of r16](runs/images/zdec_layout.png)
 
-The design is **not signed off**, and release 1.0 is not declared. The last full sign-off is run r14 (`make signoff`
-from synthesis to both `signoff` runs, commit 6c2d63b, record in `runs/r14-leaves-and-chains.rst`): `zdec` and
-`zdec-shift` both ended SIGNOFF FAIL, on the two pending rows for IR drop and clock pin slew, which no longer had
-anything failing under them and have since been removed. Static IR drop (func 1.43% VDD and 1.24% VSS, an estimate),
-clock pin slew, routing, DRC, LVS and the chain simulation on the final netlist pass. Still open, in `signoff/pending`
-with their figures and causes: setup by 25.7 ps on 22 paths, hold by 39.5 ps in func and 37.1 ps in capture and shift
-(the `mem_req_ready` port registers, clocked about 100 ps after the port reference), ring crossings by 15.1 ps in
-the test modes, 220 data pins over the slew limit at SS, and shift hold inside groups 0, 1 and 3. After the two rows
-were removed, `signoff run --only slack,electrical` on r14's final database gave OPEN for both checks with the same
-figures (recorded in `runs/r15-routed-eco.rst`); the full run of both variants was not repeated.
+The design is **not signed off**, and release 1.0 is not declared. The last full sign-off is run r16 (`make signoff`
+with the routed timing ECO in the chain to fill, commit 3af04fc, record in `runs/r16-eco-in-chain.rst`): `zdec` and
+`zdec-shift` both ended SIGNOFF OPEN, every miss under its row in `signoff/pending`. Static IR drop (func 1.43% VDD
+and 1.24% VSS, an estimate), clock pin slew, routing, DRC, LVS, hold at SS in every mode and the chain simulation on
+the final netlist pass. Still open, with their figures and causes: setup by 7.4 ps on 15 endpoints, the five worst
+in the reorder unit (`return_data`, fed from `mem_rsp_data`, `request_stall` and `mem_req_addr`), hold at TT and FF
+by up to 26.5 ps in func and 22.4 ps in capture and shift, worst at the `mem_req_ready` port registers (on the
+flow's extraction 16 of the 21 func misses at FF; the other five within 4.7 ps), hold inside scan group 0 in shift
+at FF, worst at `mem_req_id[3]`, and 10 data pins up to 2.5 ps over the slew limit at SS. The port registers' setup
+at SS and hold at FF share one window, which 5% OCV on the whole clock latency of both sides of the port check and a
+long wire on their clock leaf's input net close; that is the tree stage's to fix, and r16's record gives the
+analysis and a trial.
 
-Run r15 ran the routed timing ECO (`make eco`) on r14's route (record in `runs/r15-routed-eco.rst`). On the flow's
-extraction of the ECO's route, func setup went from -25.7 to -12.5 ps at SS, hold met at SS in every mode and went
-from -39.7 to -16.8 ps at FF in func and from -36.3 to -13.3 ps in capture and shift, and slew violations from 222
-to 10; what is left lies at the `mem_req_ready` port registers, whose clocks the tree stage must fix. Its detailed
-route kept 730 router markers, about half of them kept clock wires against the supply rails, so the ECO's verdict kept
-r14's route, the ECO stays out of the chain to fill, and sign-off was not run on it. With the tree's non-default rule
-taken off its nets, one more detailed route of that route cleared every marker in 19 minutes (a trial outside the
-flow, not judged); the ECO stage now does that before its route, which has not yet run with it.
+Against r14, the last sign-off without the ECO, r16 took setup from -25.7 to -7.4 ps, hold at FF from -39.5 to -26.5
+ps (func) and from -37.1 to -22.4 ps (capture and shift), met hold at SS in every mode (was -20.3 and -15.1 ps), and
+took data slew from 220 pins at SS, 80 at TT and 87 at FF to 10 at SS. The ECO's detailed route ran clean in 41
+minutes once the tree's non-default rule was off its nets; r15's, with the rule, kept 730 markers.
 
 The specification is in `doc/` (start with `doc/plan.rst`), and the runs are recorded in `runs/`.
 
@@ -49,16 +47,16 @@ reason from a report, a review finding or a failing test.
 | Utilization at floorplan | 47% | 47.00% | r08 |
 | Outline | 3:2, long edges east and west | 172.10 x 259.20 um core (1.51) | r08 |
 | Placed setup at SS | within about 50 ps of 1.0 ns | met, worst slack +6.6 ps with ideal clocks | r08 |
-| SLVT share | at most 32% of cells | 2.10% on the final database | r14 |
+| SLVT share | at most 32% of cells | 2.11% on the final database | r16 |
 | Group clock trees in func | balanced | means within 12.1 ps at SS and 9.6 ps at FF on the final database | r14 |
 | Ring tree in the test modes | balanced to group 3 below the muxes | 283.4 against 288.7 ps at SS after global route | r09 |
-| Routing | global route without overflow, detailed route clean | no overflow; detailed route clean (no marker, no antenna violation); sign-off DRC and LVS pass | r14 |
-| Setup in every mode, SS and FF, extracted | no violation | -25.7 ps on 22 endpoints (func, SS) | r14 `signoff` |
-| Hold in every mode, SS and FF, extracted | no violation | func -39.5 ps at FF (167 endpoints), capture and shift -37.1 ps at FF (101) and -15.1 ps at SS (70) | r14 `signoff` |
-| Clock pin slew at TT | at most 60 ps | met | r14 `signoff` |
-| Static IR drop per rail | 2.4% at the workload's power | func 1.43% VDD and 1.24% VSS at 50.6 mW, shift 0.49% and 0.46% at 14.4 mW (estimates) | r14 `signoff` |
-| Hold in shift at each group hop | no violation | every hop between groups met at SS and FF; inside groups -37.1 ps at FF (scan_clk0, 17 endpoints), -15.1 ps at SS (scan_clk3, 67) | r14 `scripts/check_shift_hold.tcl` |
-| Chain simulation | passes on the final netlist | passes: 8,130 bits shifted through with no mismatch | r14 |
+| Routing | global route without overflow, detailed route clean | no overflow; detailed route and the ECO's route clean (no marker, no antenna violation); sign-off DRC and LVS pass | r16 |
+| Setup in every mode, SS and FF, extracted | no violation | -7.4 ps on 15 endpoints (func, SS; the five worst in the reorder unit, `return_data[26]` the worst) | r16 `signoff` |
+| Hold in every mode, SS and FF, extracted | no violation | met at SS; func -26.5 ps at FF (21 endpoints) and -14.1 ps at TT (7), capture and shift -22.4 ps at FF (12) and -8.9 ps at TT (3), worst at the `mem_req_ready` port registers | r16 `signoff` |
+| Clock pin slew at TT | at most 60 ps | met | r16 `signoff` |
+| Static IR drop per rail | 2.4% at the workload's power | func 1.43% VDD and 1.24% VSS at 50.6 mW, shift 0.49% and 0.46% at 14.4 mW (estimates) | r16 `signoff` |
+| Hold in shift at each group hop | no violation | every hop between groups and every group at SS met; inside group 0 -22.4 ps at FF (scan_clk0, 12 endpoints, worst `mem_req_id[3]`) | r16 `scripts/check_shift_hold.tcl` |
+| Chain simulation | passes on the final netlist | passes: 8,130 bits shifted through with no mismatch | r16 |
 | Four-state reset simulation | no control output unknown after reset | passes | CI |
 | Coverage | 90% of lines and branches | 100% of both (in CI) | CI |
 
@@ -78,8 +76,8 @@ The project needs the installed `signoff` command (the sign-off tool; `signoff h
 | `make bench` | every bench run on the RTL in Verilator |
 | `make model` | the two Murphi models (outside CI) |
 | `make place` | synthesis through detailed placement, with the layout picture and the floorplan check |
-| `make final`, `make gds` | the clock tree, global route, the three stages after it (slow clock leaves, then hold at pins fed from data ports and between registers, then chain hops and ring crossings in shift), detailed route, fill and final database, and the GDS |
-| `make eco` | the timing ECO on the routed database: repairs inside an incremental global route on extracted wires (`5_2_eco_place`), then an incremental detailed route and a verdict (`5_2_eco`) that keeps the ECO only when no class got worse; not in the chain to fill, since its route in r15 kept 730 router markers |
+| `make final`, `make gds` | the clock tree, global route, the three stages after it (slow clock leaves, then hold at pins fed from data ports and between registers, then chain hops and ring crossings in shift), detailed route, the timing ECO, fill and final database, and the GDS |
+| `make eco` | the timing ECO on the routed database, a stage of the chain to fill: repairs inside an incremental global route on extracted wires (`5_2_eco_place`), then an incremental detailed route and a verdict (`5_2_eco`) that keeps the ECO only when no class got worse, and a copy of the route otherwise |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF (one session a corner), netlist, SPEF and the mode SDC in `build/handoff/` |
 | `make signoff` | everything above from a clean checkout, then both `signoff` runs side by side and, beside them on two threads, our own checks: the floorplan check, SLVT share, shift-mode hold by hop at SS and FF, the chain simulation on the final netlist and the four-state reset check |
 | `make ir-maps` | drop maps per rail and workload (`runs/images/ir_*.png`) and the worst place of each (`runs/ir_worst.txt`) from the last `signoff` runs' IR files |
@@ -87,7 +85,8 @@ The project needs the installed `signoff` command (the sign-off tool; `signoff h
 
 `make signoff` ran uninterrupted for r10, from the routed database on, in 72 minutes on 12 cores (see
 `runs/r10-eco.rst`); its two `signoff` runs took about 55 minutes side by side on six cores each. Through global route
-the flow takes about 1.5 hours on 14 threads, and detailed routing two hours with a peak of 33 GB. `build/` holds every result and is never committed. It may be a link to a folder elsewhere.
+the flow takes about 1.5 hours on 14 threads, detailed routing about three hours with a peak of 35 GB (r14), and the
+timing ECO about an hour with a peak of 33 GB (r16). `build/` holds every result and is never committed. It may be a link to a folder elsewhere.
 
 ## Own checks
 
