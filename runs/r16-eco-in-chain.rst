@@ -183,9 +183,14 @@ Next
 ----
 
 * The port registers' window: a clock leaf stage that feeds a far leaf copy from its own branch is not enough alone
-  (the trial above). Less latency on the tree's shared part, or a port reference register on the port registers'
-  own branch, widens it at its cause; either needs the tree stage and a new route (about 3 hours for the route and
-  1 hour for the ECO on this machine).
+  (the trial above). On r15's rejected ECO route (reports of a probe, SS, late derate), the clock paths of the
+  port reference register and of ``mem_req_id[3]`` share only the first 162 ps, up to ``clkbuf_0__050242_``; after
+  it the reference's path takes 451 ps, about 210 of them in balance buffers (``delaybuf_70`` to ``77`` and four
+  ``clkbuf_balance`` cells), and the port register's 496 ps, about 255 of them in balance buffers
+  (``delaybuf_78``, ``delaybuf_18`` to ``25`` and five ``clkbuf_balance`` cells). The derates act on these
+  separate parts, so a tree that balances the groups at less latency, or a longer shared part above them, narrows
+  the window's loss in proportion. Either needs the tree stage and a new route (about 3 hours for the route and 1
+  hour for the ECO on this machine).
 * The ten slew pins and the setup misses on the ``mem_rsp`` port registers may be within reach of one more ECO
   round on r16's route with margins for what the route takes; not run.
 
