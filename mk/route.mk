@@ -12,9 +12,9 @@ $(eval $(call flow_stage,5_2_route,detail_route,5_1_shift))
 # extracted wires, then a detailed route of the nets they changed. 5_2_eco.odb
 # is the ECO's result when no timing, slew, capacitance or route class got
 # worse than in 5_2_route, and a copy of 5_2_route otherwise. Fill reads it.
-ECO_INPUTS = $(ROUTE_CLOCKED) flow/scripts/test_ports.tcl flow/scripts/eco_mend.tcl flow/scripts/eco_test.tcl \
+ECO_INPUTS = $(ROUTE_CLOCKED) flow/scripts/test_ports.tcl flow/scripts/eco_mend.tcl flow/scripts/eco_test.tcl flow/scripts/eco_clock.tcl \
   constraints/capture.sdc constraints/shift.sdc constraints/zdec_test.sdc
-$(eval $(call flow_stage,5_2_eco_place,eco,5_2_route,$(ECO_INPUTS) flow/scripts/route_capacity.tcl flow/scripts/net_names.tcl))
+$(eval $(call flow_stage,5_2_eco_place,eco,5_2_route,$(ECO_INPUTS) flow/scripts/route_capacity.tcl flow/scripts/net_names.tcl flow/scripts/hold_chains.tcl))
 $(eval $(call flow_stage,5_2_eco,eco_route,5_2_eco_place,$(ECO_INPUTS)))
 $(eval $(call flow_stage,5_3_fill,fill,5_2_eco,flow/scripts/net_names.tcl))
 $(eval $(call flow_stage,6_final,final,5_3_fill,$(ROUTE_CLOCKED) flow/scripts/test_ports.tcl))

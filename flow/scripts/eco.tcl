@@ -5,6 +5,8 @@ source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] clocked.tcl]
 source [file join [file dirname [info script]] eco_mend.tcl]
 source [file join [file dirname [info script]] net_names.tcl]
+source [file join [file dirname [info script]] hold_chains.tcl]
+source [file join [file dirname [info script]] eco_clock.tcl]
 
 read_db $build_dir/5_2_route.odb
 read_corner_libraries
@@ -91,7 +93,16 @@ set nets_before [net_states]
 est::set_parasitics_src placement
 global_route -start_incremental -allow_congestion
 
-repair_step repair_design -verbose
+# Clock nets of the port registers first, so that the repairs time the new
+# arrivals (eco_clock.tcl)
+puts "[llength [mend_port_clock_nets]] clock nets changed"
+report_worst_slack -max
+report_worst_slack -min
+
+# The slew margin covers what the route adds to a changed net's estimate:
+# r16's ECO left 10 pins up to 2.5 ps over the 320 ps limit at SS that it had
+# seen under it.
+repair_step repair_design -slew_margin $eco_slew_margin -verbose
 # Buffer removal stays out: on r14's route the incremental global route lost
 # the segments of a net that a removed buffer had joined (GRT-0703).
 repair_step repair_timing -setup -skip_buffer_removal -max_passes 2 -max_iterations 200 -verbose

@@ -15,6 +15,9 @@ proc extract_routed { name db } {
 # Hold margin of the repairs (ps)
 set hold_margin 5.0
 
+# Slew margin of repair_design (percent of the limit)
+set eco_slew_margin 5
+
 # One session of eco_test.tcl
 proc run_test { name db mode } {
   global build_dir hold_margin
