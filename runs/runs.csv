@@ -15,3 +15,4 @@ r13,cf36d9c,bench and mutants,,,,,,,,seed-3 draw 25 of 30 (bar 26); default draw
 r14,6c2d63b,sign-off (zdec and zdec-shift),-0.0257,,-0.0395 (func FF),0,0 (router); signoff drc passed,9171,72181,IR and clock pin slew pass (rows removed); slack and electrical open; chain simulation passes; shift hold fails inside groups 1 and 3 and at the mem_req_ready port
 r15,c89d329,routed ECO on r14's route (rejected by its verdict),-0.01246 (func SS; flow extraction of the ECO route),-0.10656,-0.01681 (func FF),,730 router markers after the ECO route,,72722,capture and shift hold met at SS and -13.3 ps at FF; slew 10 violations (222 before); the verdict kept r14's route for fill; sign-off not run
 r16,3af04fc,sign-off with the routed ECO in the chain (zdec and zdec-shift),-0.0074,-0.0430,-0.0265 (func FF),0,0 (router and ECO route); signoff drc passed,9217,72699,both OPEN: setup and hold at port registers and 10 slew pins at SS; hold met at SS in every mode; IR and clock pin slew pass; chain simulation passes; shift hold misses inside group 0 at FF
+r17,3533c79,sign-off with the port clock nets driven again in the routed ECO (zdec and zdec-shift),-0.00498,-0.01227,-0.002462 (func FF),0,0 (router and ECO route); signoff drc passed,9220,,both FAIL only on the stale pending rows of capture and shift hold (now met); open: setup at five return_data registers and one raw_samples register; func hold at FF on 4 and TT on 1 (raw samples and scan inputs); 2 slew pins at SS; IR and clock pin slew pass; chain simulation and shift hold pass

@@ -6,25 +6,25 @@ samples (512 bits). Tiles are stored as planes, as a palette or raw, and misses 
 interface whose returns come back out of order. The block is hardened flat in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C),
 with about 58,000 cells after synthesis and 14 SRAM macros.
 
-![zdec: the 14 SRAM macros (navy), the cell rows between them and the M8 and M9 power mesh (orange and yellow), drawn from the final database of r16](runs/images/zdec_layout.png)
+![zdec: the 14 SRAM macros (navy), the cell rows between them and the M8 and M9 power mesh (orange and yellow), drawn from the final database of r17](runs/images/zdec_layout.png)
 
-The design is **not signed off**, and release 1.0 is not declared. The last full sign-off is run r16 (`make signoff`
-with the routed timing ECO in the chain to fill, commit 3af04fc, record in `runs/r16-eco-in-chain.rst`): `zdec` and
-`zdec-shift` both ended SIGNOFF OPEN, every miss under its row in `signoff/pending`. Static IR drop (func 1.43% VDD
-and 1.24% VSS, an estimate), clock pin slew, routing, DRC, LVS, hold at SS in every mode and the chain simulation on
-the final netlist pass. Still open, with their figures and causes: setup by 7.4 ps on 15 endpoints, the five worst
-in the reorder unit (`return_data`, fed from `mem_rsp_data`, `request_stall` and `mem_req_addr`), hold at TT and FF
-by up to 26.5 ps in func and 22.4 ps in capture and shift, worst at the `mem_req_ready` port registers (on the
-flow's extraction 16 of the 21 func misses at FF; the other five within 4.7 ps), hold inside scan group 0 in shift
-at FF, worst at `mem_req_id[3]`, and 10 data pins up to 2.5 ps over the slew limit at SS. The port registers' setup
-at SS and hold at FF share one window, which 5% OCV on the whole clock latency of both sides of the port check and a
-long wire on their clock leaf's input net close; that is the tree stage's to fix, and r16's record gives the
-analysis and a trial.
+The design is **not signed off**, and release 1.0 is not declared. The last full sign-off is run r17 (`make signoff`
+at commit 3533c79, record in `runs/r17-port-clock-nets.rst`), in which the routed timing ECO first drives the slow
+clock nets of the port registers again and then repairs. Static IR drop (func 1.43%, an estimate), clock pin slew,
+routing, DRC, LVS, hold at SS in every mode, hold at every corner in capture and shift, shift-mode hold by hop and
+inside each group, and the chain simulation on the final netlist pass. Still open, with their figures and causes in
+`signoff/pending`: setup by 5.0 ps on 6 endpoints (five `return_data` registers behind `mem_rsp_data`, whose paths
+carry hold buffers that the ECO does not remove, and one `raw_samples` register), func hold by 2.5 ps at FF on 4
+endpoints and 0.25 ps at TT on 1 (raw sample registers and two scan inputs), and 2 data pins up to 2.2 ps over the
+slew limit at SS. Both `signoff` runs of r17 ended SIGNOFF FAIL only because the pending rows of capture and shift
+hold, which now pass, were still listed; those rows are removed at this commit, and no run has yet confirmed OPEN on
+the new list.
 
-Against r14, the last sign-off without the ECO, r16 took setup from -25.7 to -7.4 ps, hold at FF from -39.5 to -26.5
-ps (func) and from -37.1 to -22.4 ps (capture and shift), met hold at SS in every mode (was -20.3 and -15.1 ps), and
-took data slew from 220 pins at SS, 80 at TT and 87 at FF to 10 at SS. The ECO's detailed route ran clean in 41
-minutes once the tree's non-default rule was off its nets; r15's, with the rule, kept 730 markers.
+Against r16, r17 took setup from -7.4 ps on 15 endpoints to -5.0 ps on 6, func hold at FF from -26.5 ps on 21 to
+-2.5 ps on 4 and at TT from -14.1 to -0.25 ps, capture and shift hold at FF from -22.4 ps to met, and data slew from
+10 pins to 2. The `mem_req_ready` port registers, r16's worst, now meet hold and setup: their clock came through
+long, heavily loaded leaf nets, and a ps of wire delay costs a port register's setup and hold window where cell delay
+widens it (the analysis is in r17's record).
 
 The specification is in `doc/` (start with `doc/plan.rst`), and the runs are recorded in `runs/`.
 
@@ -47,16 +47,16 @@ reason from a report, a review finding or a failing test.
 | Utilization at floorplan | 47% | 47.00% | r08 |
 | Outline | 3:2, long edges east and west | 172.10 x 259.20 um core (1.51) | r08 |
 | Placed setup at SS | within about 50 ps of 1.0 ns | met, worst slack +6.6 ps with ideal clocks | r08 |
-| SLVT share | at most 32% of cells | 2.11% on the final database | r16 |
+| SLVT share | at most 32% of cells | passes on r17's final database | r17 |
 | Group clock trees in func | balanced | means within 12.1 ps at SS and 9.6 ps at FF on the final database | r14 |
 | Ring tree in the test modes | balanced to group 3 below the muxes | 283.4 against 288.7 ps at SS after global route | r09 |
-| Routing | global route without overflow, detailed route clean | no overflow; detailed route and the ECO's route clean (no marker, no antenna violation); sign-off DRC and LVS pass | r16 |
-| Setup in every mode, SS and FF, extracted | no violation | -7.4 ps on 15 endpoints (func, SS; the five worst in the reorder unit, `return_data[26]` the worst) | r16 `signoff` |
-| Hold in every mode, SS and FF, extracted | no violation | met at SS; func -26.5 ps at FF (21 endpoints) and -14.1 ps at TT (7), capture and shift -22.4 ps at FF (12) and -8.9 ps at TT (3), worst at the `mem_req_ready` port registers | r16 `signoff` |
-| Clock pin slew at TT | at most 60 ps | met | r16 `signoff` |
-| Static IR drop per rail | 2.4% at the workload's power | func 1.43% VDD and 1.24% VSS at 50.6 mW, shift 0.49% and 0.46% at 14.4 mW (estimates) | r16 `signoff` |
-| Hold in shift at each group hop | no violation | every hop between groups and every group at SS met; inside group 0 -22.4 ps at FF (scan_clk0, 12 endpoints, worst `mem_req_id[3]`) | r16 `scripts/check_shift_hold.tcl` |
-| Chain simulation | passes on the final netlist | passes: 8,130 bits shifted through with no mismatch | r16 |
+| Routing | global route without overflow, detailed route clean | no overflow; detailed route and the ECO's route clean (no marker, no antenna violation); sign-off DRC and LVS pass | r17 |
+| Setup in every mode, SS and FF, extracted | no violation | -5.0 ps on 6 endpoints (func, SS; five `return_data` registers, `return_data[26]` the worst, and `raw_samples[204]`) | r17 `signoff` |
+| Hold in every mode, SS and FF, extracted | no violation | met at SS in every mode and at every corner in capture and shift; func -2.5 ps at FF (4 endpoints, worst `raw_samples[338]`) and -0.25 ps at TT (1) | r17 `signoff` |
+| Clock pin slew at TT | at most 60 ps | met | r17 `signoff` |
+| Static IR drop per rail | 2.4% at the workload's power | func 1.43% (worst rail) at 50.6 mW, shift 0.49% at 14.4 mW (estimates) | r17 `signoff` |
+| Hold in shift at each group hop | no violation | met at SS and FF at every hop between groups and inside every group | r17 `scripts/check_shift_hold.tcl` |
+| Chain simulation | passes on the final netlist | passes on r17's final netlist | r17 |
 | Four-state reset simulation | no control output unknown after reset | passes | CI |
 | Coverage | 90% of lines and branches | 100% of both (in CI) | CI |
 
