@@ -38,14 +38,16 @@ define flow_stamp
 	  if cmp -s $$temp.new $@; then rm -f $$temp.new; else mv -f $$temp.new $@; echo "$(@F): inputs changed"; fi
 endef
 
-# $(1): stage, $(2): script, $(3): previous stage, $(4): further inputs
+# $(1): stage, $(2): script, $(3): previous stage, $(4): further inputs.
+# FLOW_ENV_<stage>, where set before the stage is defined, is the stage's
+# environment, and a setting of the stage.
 define flow_stage
 $(FLOW_BUILD)/$(1).stamp: FORCE
-	$$(call flow_stamp,flow/scripts/$(2).tcl $(FLOW_COMMON) $(4),$$(shell openroad -version))
+	$$(call flow_stamp,flow/scripts/$(2).tcl $(FLOW_COMMON) $(4),$$(shell openroad -version)$(if $(FLOW_ENV_$(1)), $(FLOW_ENV_$(1))))
 
 $(FLOW_BUILD)/$(1).odb: $(FLOW_BUILD)/$(1).stamp $(FLOW_BUILD)/$(3).odb
 	@mkdir -p $(FLOW_BUILD)/logs
-	$(FLOW_OPENROAD) flow/scripts/$(2).tcl > $(FLOW_BUILD)/logs/$(1).log 2>&1 \
+	$(FLOW_ENV_$(1)) $(FLOW_OPENROAD) flow/scripts/$(2).tcl > $(FLOW_BUILD)/logs/$(1).log 2>&1 \
 	  || { tail -40 $(FLOW_BUILD)/logs/$(1).log; exit 1; }
 	@tail -1 $(FLOW_BUILD)/logs/$(1).log
 endef

@@ -1,5 +1,6 @@
 # Timing ECO on the routed database: repairs on extracted wires, with global
-# routes for the nets they change, and the placement of the new cells
+# routes for the nets they change, and the placement of the new cells. The
+# round (input, name and skew) comes from eco_mend.tcl.
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] clocked.tcl]
@@ -7,8 +8,9 @@ source [file join [file dirname [info script]] eco_mend.tcl]
 source [file join [file dirname [info script]] net_names.tcl]
 source [file join [file dirname [info script]] hold_chains.tcl]
 source [file join [file dirname [info script]] eco_clock.tcl]
+source [file join [file dirname [info script]] eco_skew.tcl]
 
-read_db $build_dir/5_2_route.odb
+read_db $build_dir/$eco_input.odb
 read_corner_libraries
 set_dont_use $dont_use_cells
 set_layers
@@ -17,26 +19,26 @@ source [file join [file dirname [info script]] route_capacity.tcl]
 # Run r09's sign-off read every net of the shift stage's buffers without
 # parasitics, since each shared its cell's name.
 rename_nets_apart
-write_db $build_dir/5_2_eco_before.odb
-extract_routed 5_2_eco_before $build_dir/5_2_eco_before.odb
+write_db $build_dir/${eco_name}_before.odb
+extract_routed ${eco_name}_before $build_dir/${eco_name}_before.odb
 
 # Scan modes, each timed by a session of its own on the same parasitics
-lassign [test_mode 5_2_eco_before $build_dir/5_2_eco_before.odb capture] capture_misses capture_before
-lassign [test_mode 5_2_eco_before $build_dir/5_2_eco_before.odb shift] shift_misses shift_before
-file delete -force $build_dir/5_2_eco_before.odb
+lassign [test_mode ${eco_name}_before $build_dir/${eco_name}_before.odb capture] capture_misses capture_before
+lassign [test_mode ${eco_name}_before $build_dir/${eco_name}_before.odb shift] shift_misses shift_before
+file delete -force $build_dir/${eco_name}_before.odb
 puts "capture hold under $hold_margin ps to mend: [dict size $capture_misses] pins"
 
 # The port budgets count from the mean clock arrival at the time the SDC is
 # read, so it is read on the extracted parasitics.
 read_clocked_constraints
 source [file join [file dirname [info script]] test_ports.tcl]
-report_corner_timing 5_2_eco_before
+report_corner_timing ${eco_name}_before
 set func_before [func_figures]
 set capture_baseline [hold_baseline $capture_misses]
 
 # eco_route.tcl judges the routed result against these figures, with the
 # router markers and antenna violations of the input route.
-set drc_report $reports_dir/5_2_route_drc.rpt
+set drc_report $reports_dir/${eco_input}_drc.rpt
 if { ![file exists $drc_report] } {
   error "$drc_report is missing, so the input route's markers are unknown"
 }
@@ -44,7 +46,7 @@ set file [open $drc_report]
 set markers_before [regexp -all -line {^\s*violation type:} [read $file]]
 close $file
 set antennas_before [check_antennas]
-set file [open $build_dir/5_2_eco_before.figures w]
+set file [open $build_dir/${eco_name}_before.figures w]
 puts $file [list func $func_before capture $capture_before shift $shift_before \
   markers $markers_before antennas $antennas_before]
 close $file
@@ -61,7 +63,7 @@ foreach class {setup hold_func hold_shift} {
 }
 if { $clean } {
   puts "no timing, slew, capacitance or capture hold miss, nothing to repair"
-  save_stage 5_2_eco_place
+  save_stage ${eco_name}_place
   exit
 }
 
@@ -106,6 +108,13 @@ repair_step repair_design -slew_margin $eco_slew_margin -verbose
 # Buffer removal stays out: on r14's route the incremental global route lost
 # the segments of a net that a removed buffer had joined (GRT-0703).
 repair_step repair_timing -setup -skip_buffer_removal -max_passes 2 -max_iterations 200 -verbose
+# Setup that the resizer left, on registers whose hold pays for a later clock
+# (eco_skew.tcl), ahead of the hold repairs, which then see the new arrivals
+if { $eco_skew } {
+  puts "[llength [skew_setup_registers]] clock nets changed for setup"
+  report_worst_slack -max
+  report_worst_slack -min
+}
 # Hold buffers keep the setup reserve of the branch mends below (eco_mend.tcl),
 # since the route takes setup from what the estimate promised.
 repair_step repair_timing -hold -skip_buffer_removal -hold_margin $hold_margin -setup_margin $branch_setup_reserve \
@@ -150,7 +159,7 @@ if { $violations > 0 } {
 
 # Any overflow that the incremental route leaves goes to the detailed router.
 global_route -end_incremental -allow_congestion -verbose \
-  -congestion_report_file $reports_dir/5_2_eco_congestion.rpt
+  -congestion_report_file $reports_dir/${eco_name}_congestion.rpt
 
 # Changed nets
 # A net is routed again when one of its pins was added, removed, resized or
@@ -207,4 +216,4 @@ puts "[llength $eco_untouchable] nets were left out of the repairs: $eco_untouch
 rename_nets_apart
 global_connect
 check_supplies
-save_stage 5_2_eco_place
+save_stage ${eco_name}_place

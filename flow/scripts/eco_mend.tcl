@@ -2,6 +2,18 @@
 
 set eco_scripts [file dirname [info script]]
 
+# The round, from the stage's environment (mk/route.mk): ECO_INPUT names the
+# routed stage that it reads, ECO_NAME the stage that it makes, and ECO_SKEW
+# is 1 where the round may delay a register's clock for setup (eco_skew.tcl).
+foreach variable {ECO_INPUT ECO_NAME ECO_SKEW} {
+  if { ![info exists ::env($variable)] } {
+    error "$variable is not set: the ECO's round comes from mk/route.mk"
+  }
+}
+set eco_input $::env(ECO_INPUT)
+set eco_name $::env(ECO_NAME)
+set eco_skew $::env(ECO_SKEW)
+
 # Parasitics from the routed wires of a database file, extracted by a session
 # of its own (eco_test.tcl) and read here at both corners
 proc extract_routed { name db } {

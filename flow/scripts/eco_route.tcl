@@ -4,11 +4,11 @@ source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] clocked.tcl]
 source [file join [file dirname [info script]] eco_mend.tcl]
 
-read_db $build_dir/5_2_eco_place.odb
+read_db $build_dir/${eco_name}_place.odb
 read_corner_libraries
 set_layers
 
-set file [open $build_dir/5_2_eco_before.figures]
+set file [open $build_dir/${eco_name}_before.figures]
 set before [read $file]
 close $file
 
@@ -16,7 +16,7 @@ close $file
 # Nets that kept their wires are taken as routed and left alone in the first
 # iterations, so the router works only on the nets that eco.tcl stripped.
 set block [ord::get_db_block]
-set drc_report $reports_dir/5_2_eco_drc.rpt
+set drc_report $reports_dir/${eco_name}_drc.rpt
 set failure {}
 if { [design_is_routed] } {
   puts "the database is routed, and the ECO changed nothing"
@@ -92,7 +92,7 @@ if { [file exists $drc_report] } {
   set markers [regexp -all -line {^\s*violation type:} [read $report]]
   close $report
 }
-set antennas [check_antennas -report_file $reports_dir/5_2_eco_antenna.rpt]
+set antennas [check_antennas -report_file $reports_dir/${eco_name}_antenna.rpt]
 set routed [design_is_routed -verbose]
 puts "router markers $markers, antenna violations $antennas, all nets routed $routed"
 if { $failure eq {} && !$routed } {
@@ -106,13 +106,13 @@ lappend lines [format "%-8s router markers %d, antenna violations %d" before \
 if { $failure eq {} } {
   global_connect
   check_supplies
-  write_db $build_dir/5_2_eco_check.odb
-  extract_routed 5_2_eco $build_dir/5_2_eco_check.odb
-  lassign [test_mode 5_2_eco $build_dir/5_2_eco_check.odb capture] capture_misses capture_after
-  lassign [test_mode 5_2_eco $build_dir/5_2_eco_check.odb shift] shift_misses shift_after
+  write_db $build_dir/${eco_name}_check.odb
+  extract_routed $eco_name $build_dir/${eco_name}_check.odb
+  lassign [test_mode $eco_name $build_dir/${eco_name}_check.odb capture] capture_misses capture_after
+  lassign [test_mode $eco_name $build_dir/${eco_name}_check.odb shift] shift_misses shift_after
   read_clocked_constraints
   source [file join [file dirname [info script]] test_ports.tcl]
-  report_corner_timing 5_2_eco
+  report_corner_timing $eco_name
   set after [list func [func_figures] capture $capture_after shift $shift_after \
     markers $markers antennas $antennas]
   lappend lines {*}[figures_lines after [dict get $after func] $capture_after $shift_after]
@@ -128,26 +128,31 @@ if { $failure eq {} } {
 # unchanged, with its own routed database beside it for a look.
 if { [llength $worse] == 0 } {
   lappend lines "ECO accepted: no class is worse than in the input route"
-  file rename -force $build_dir/5_2_eco_check.odb $build_dir/5_2_eco.odb
+  file rename -force $build_dir/${eco_name}_check.odb $build_dir/$eco_name.odb
 } else {
-  lappend lines "ECO rejected, 5_2_eco.odb is a copy of the input route 5_2_route.odb:"
+  lappend lines "ECO rejected, $eco_name.odb is a copy of the input route $eco_input.odb:"
   foreach line $worse {
     lappend lines "  $line"
   }
-  if { [file exists $build_dir/5_2_eco_check.odb] } {
-    file rename -force $build_dir/5_2_eco_check.odb $build_dir/5_2_eco_rejected.odb
+  if { [file exists $build_dir/${eco_name}_check.odb] } {
+    file rename -force $build_dir/${eco_name}_check.odb $build_dir/${eco_name}_rejected.odb
   } else {
-    write_db $build_dir/5_2_eco_rejected.odb
+    write_db $build_dir/${eco_name}_rejected.odb
   }
-  if { [file exists $build_dir/5_2_eco.spef] } {
-    file rename -force $build_dir/5_2_eco.spef $build_dir/5_2_eco_rejected.spef
+  if { [file exists $build_dir/$eco_name.spef] } {
+    file rename -force $build_dir/$eco_name.spef $build_dir/${eco_name}_rejected.spef
   }
+  # A later round counts the markers of the route that it reads.
+  if { [file exists $drc_report] } {
+    file rename -force $drc_report $reports_dir/${eco_name}_rejected_drc.rpt
+  }
+  file copy -force $reports_dir/${eco_input}_drc.rpt $drc_report
   # file copy keeps the input's date, which would leave make rebuilding the stage every time.
-  file copy -force $build_dir/5_2_route.odb $build_dir/5_2_eco.odb.tmp
-  file mtime $build_dir/5_2_eco.odb.tmp [clock seconds]
-  file rename -force $build_dir/5_2_eco.odb.tmp $build_dir/5_2_eco.odb
+  file copy -force $build_dir/$eco_input.odb $build_dir/$eco_name.odb.tmp
+  file mtime $build_dir/$eco_name.odb.tmp [clock seconds]
+  file rename -force $build_dir/$eco_name.odb.tmp $build_dir/$eco_name.odb
 }
-set report [open $reports_dir/5_2_eco_verdict.rpt w]
+set report [open $reports_dir/${eco_name}_verdict.rpt w]
 puts $report [join $lines \n]
 close $report
 puts [join $lines \n]
