@@ -11,16 +11,17 @@ $(eval $(call flow_stage,5_2_route,detail_route,5_1_shift))
 # Timing ECO on the routed database, in two rounds: func, hold and capture
 # hold repairs on extracted wires, then a detailed route of the nets they
 # changed. The second round reads the first one's result, with every net
-# extracted, and may also delay a register's clock for setup
-# (flow/scripts/eco_skew.tcl). A round's database is its own result when no
+# extracted, may also delay a register's clock for setup
+# (flow/scripts/eco_skew.tcl), and also times and repairs TT, where r17's
+# sign-off found a hold miss that the first round, on SS and FF, could not see. A round's database is its own result when no
 # timing, slew, capacitance or route class got worse than in its input, and a
 # copy of its input otherwise. Fill reads the second round's.
 ECO_INPUTS = $(ROUTE_CLOCKED) flow/scripts/test_ports.tcl flow/scripts/eco_mend.tcl flow/scripts/eco_test.tcl flow/scripts/eco_clock.tcl \
   flow/scripts/eco_skew.tcl constraints/capture.sdc constraints/shift.sdc constraints/zdec_test.sdc
 ECO_PLACE_INPUTS = $(ECO_INPUTS) flow/scripts/route_capacity.tcl flow/scripts/net_names.tcl flow/scripts/hold_chains.tcl
-FLOW_ENV_5_2_eco_place = ECO_INPUT=5_2_route ECO_NAME=5_2_eco ECO_SKEW=0
+FLOW_ENV_5_2_eco_place = ECO_INPUT=5_2_route ECO_NAME=5_2_eco ECO_SKEW=0 ECO_CORNERS="SS FF"
 FLOW_ENV_5_2_eco = $(FLOW_ENV_5_2_eco_place)
-FLOW_ENV_5_2_eco2_place = ECO_INPUT=5_2_eco ECO_NAME=5_2_eco2 ECO_SKEW=1
+FLOW_ENV_5_2_eco2_place = ECO_INPUT=5_2_eco ECO_NAME=5_2_eco2 ECO_SKEW=1 ECO_CORNERS="SS TT FF"
 FLOW_ENV_5_2_eco2 = $(FLOW_ENV_5_2_eco2_place)
 $(eval $(call flow_stage,5_2_eco_place,eco,5_2_route,$(ECO_PLACE_INPUTS)))
 $(eval $(call flow_stage,5_2_eco,eco_route,5_2_eco_place,$(ECO_INPUTS)))

@@ -11,7 +11,7 @@ source [file join [file dirname [info script]] eco_clock.tcl]
 source [file join [file dirname [info script]] eco_skew.tcl]
 
 read_db $build_dir/$eco_input.odb
-read_corner_libraries
+read_corner_libraries $eco_corners
 set_dont_use $dont_use_cells
 set_layers
 source [file join [file dirname [info script]] route_capacity.tcl]

@@ -3,9 +3,11 @@
 set eco_scripts [file dirname [info script]]
 
 # The round, from the stage's environment (mk/route.mk): ECO_INPUT names the
-# routed stage that it reads, ECO_NAME the stage that it makes, and ECO_SKEW
-# is 1 where the round may delay a register's clock for setup (eco_skew.tcl).
-foreach variable {ECO_INPUT ECO_NAME ECO_SKEW} {
+# routed stage that it reads, ECO_NAME the stage that it makes, ECO_SKEW is 1
+# where the round may delay a register's clock for setup (eco_skew.tcl), and
+# ECO_CORNERS lists the corners that it times and repairs. The verdict
+# compares SS and FF.
+foreach variable {ECO_INPUT ECO_NAME ECO_SKEW ECO_CORNERS} {
   if { ![info exists ::env($variable)] } {
     error "$variable is not set: the ECO's round comes from mk/route.mk"
   }
@@ -13,13 +15,19 @@ foreach variable {ECO_INPUT ECO_NAME ECO_SKEW} {
 set eco_input $::env(ECO_INPUT)
 set eco_name $::env(ECO_NAME)
 set eco_skew $::env(ECO_SKEW)
+set eco_corners $::env(ECO_CORNERS)
+foreach corner {SS FF} {
+  if { [lsearch -exact $eco_corners $corner] < 0 } {
+    error "ECO_CORNERS ($eco_corners) leaves out $corner, which the verdict compares"
+  }
+}
 
 # Parasitics from the routed wires of a database file, extracted by a session
-# of its own (eco_test.tcl) and read here at both corners
+# of its own (eco_test.tcl) and read here at each corner of the round
 proc extract_routed { name db } {
-  global build_dir
+  global build_dir eco_corners
   run_test $name $db extract
-  foreach corner {SS FF} {
+  foreach corner $eco_corners {
     read_spef -corner $corner $build_dir/$name.spef
   }
 }
@@ -265,10 +273,10 @@ proc hold_baseline { misses } {
   return $baseline
 }
 
-# Endpoints of this session under the margin at SS or FF (pin -> {corner slack ...})
+# Endpoints of this session under the margin at any corner of the round (pin -> {corner slack ...})
 proc hold_misses { margin } {
   set misses [dict create]
-  foreach corner {SS FF} {
+  foreach corner $::eco_corners {
     foreach path [find_timing_paths -path_delay min -scenes $corner -group_path_count 100000 \
                     -endpoint_path_count 1 -slack_max $margin] {
       dict set misses [get_full_name [get_property $path endpoint]] $corner [get_property $path slack]
@@ -298,10 +306,11 @@ proc mend_hold_branches { misses baseline margin prefix } {
       set gained [expr { [hold_slack_at $name $c] - [dict get $baseline $name $c] }]
       set slack [expr { $slack + max($gained, 0.0) }]
       set need [expr { $margin - $slack }]
-      if { $c eq "FF" } {
-        set need_ff [expr { max($need_ff, $need) }]
-      } else {
+      # A need at TT counts with the cells' FF delays, which are the smaller.
+      if { $c eq "SS" } {
         set need_ss [expr { max($need_ss, $need) }]
+      } else {
+        set need_ff [expr { max($need_ff, $need) }]
       }
       if { $slack < $worst } {
         set worst $slack

@@ -5,7 +5,7 @@ source [file join [file dirname [info script]] clocked.tcl]
 source [file join [file dirname [info script]] eco_mend.tcl]
 
 read_db $build_dir/${eco_name}_place.odb
-read_corner_libraries
+read_corner_libraries $eco_corners
 set_layers
 
 set file [open $build_dir/${eco_name}_before.figures]
