@@ -61,6 +61,11 @@ foreach class {setup hold_func hold_shift} {
     set clean 0
   }
 }
+# The classes compare SS and FF; a round that also times TT is clean only
+# with TT's hold met too.
+if { [dict size [hold_misses 0.0]] > 0 } {
+  set clean 0
+}
 if { $clean } {
   puts "no timing, slew, capacitance or capture hold miss, nothing to repair"
   save_stage ${eco_name}_place
