@@ -7,8 +7,8 @@
 # removal, since the incremental global route lost a net's segments after a
 # removed buffer (GRT-0703, run r15). Such a register's clock is delayed
 # instead: a buffer in front of its clock pin moves its capture later by the
-# buffer's delay, which the register's own hold slack (D and SI) and the setup
-# slack of the paths that it launches pay for. Registers on one clock net
+# buffer's delay, which the hold slack at its D pin and the setup slack of the
+# paths that it launches pay for. Registers on one clock net
 # share their buffer.
 #
 # Only a round whose input route is extracted in full uses it: the gain is a
@@ -66,12 +66,14 @@ proc skew_setup_registers { } {
          || ([$inst findITerm Q] eq "NULL" && [$inst findITerm QN] eq "NULL") } {
       continue
     }
-    set hold 1e6
-    foreach mterm {D SI} {
-      set iterm [$inst findITerm $mterm]
-      if { $iterm ne "NULL" } {
-        set hold [expr { min($hold, [get_property [iterm_pin $iterm] slack_min]) }]
-      }
+    # Hold at D pays for the delay. Hold at SI, where the scan chain enters,
+    # is left to the hold repairs that follow, since a buffer on the chain
+    # costs no functional setup.
+    set hold [get_property [iterm_pin [$inst findITerm D]] slack_min]
+    set scan_hold {}
+    set scan [$inst findITerm SI]
+    if { $scan ne "NULL" } {
+      set scan_hold [format ", hold at SI %.2f ps" [get_property [iterm_pin $scan] slack_min]]
     }
     set launched 1e6
     foreach mterm {Q QN} {
@@ -80,8 +82,8 @@ proc skew_setup_registers { } {
         set launched [expr { min($launched, [get_property [iterm_pin $iterm] slack_max]) }]
       }
     }
-    set line [format "%s: setup %.2f ps, hold at its data pins %.2f ps, setup of what it launches %.2f ps" \
-      [get_full_name $pin] $slack $hold $launched]
+    set line [format "%s: setup %.2f ps, hold at D %.2f ps%s, setup of what it launches %.2f ps" \
+      [get_full_name $pin] $slack $hold $scan_hold $launched]
     if { $hold - $delay_ff < $hold_margin + $skew_hold_reserve } {
       puts "skew: left, hold pays for no buffer, $line"
       incr left
