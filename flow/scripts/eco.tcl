@@ -110,9 +110,12 @@ report_worst_slack -min
 # r16's ECO left 10 pins up to 2.5 ps over the 320 ps limit at SS that it had
 # seen under it.
 repair_step repair_design -slew_margin $eco_slew_margin -verbose
+restore_extracted_parasitics $build_dir/${eco_name}_before.spef $nets_before
+mend_far_slew
 # Buffer removal stays out: on r14's route the incremental global route lost
 # the segments of a net that a removed buffer had joined (GRT-0703).
 repair_step repair_timing -setup -skip_buffer_removal -max_passes 2 -max_iterations 200 -verbose
+restore_extracted_parasitics $build_dir/${eco_name}_before.spef $nets_before
 # Setup that the resizer left, on registers whose hold pays for a later clock
 # (eco_skew.tcl), ahead of the hold repairs, which then see the new arrivals
 if { $eco_skew } {
@@ -124,6 +127,7 @@ if { $eco_skew } {
 # since the route takes setup from what the estimate promised.
 repair_step repair_timing -hold -skip_buffer_removal -hold_margin $hold_margin -setup_margin $branch_setup_reserve \
   -max_passes 2 -max_iterations 300 -verbose
+restore_extracted_parasitics $build_dir/${eco_name}_before.spef $nets_before
 
 report_worst_slack -max
 report_worst_slack -min

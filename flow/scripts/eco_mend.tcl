@@ -440,3 +440,103 @@ proc worse_classes { before after } {
   }
   return $lines
 }
+
+# Extracted parasitics back on every net that the repairs left as it was
+#
+# In the second round's first try on r18's route, repair_timing -hold moved
+# the worst hold at FF from -2.46 ps (u_sample.raw_samples[338]) to -3.90 ps
+# (u_reorder.mem_req_addr[28]) in its first ten iterations without resizing
+# or inserting anything, and then listed no raw_samples register among the
+# endpoints under the margin, while the routed result had them at -1.1 to
+# -2.7 ps again. The resizer's undone trial moves leave the nets that they
+# touched with estimated parasitics, so the session's figures drift from the
+# extraction. The input's parasitics are therefore read again after each
+# resizer command, and every net whose pins changed is estimated again.
+proc restore_extracted_parasitics { spef nets_before } {
+  foreach corner $::eco_corners {
+    read_spef -corner $corner $spef
+  }
+  set changed {}
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net isSpecial] } {
+      continue
+    }
+    set name [$net getName]
+    if { ![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net] } {
+      lappend changed $net
+    }
+  }
+  estimate_changed_nets $changed
+  puts "extracted parasitics read again, [llength $changed] changed nets estimated"
+}
+
+# Far loads over the slew limit
+#
+# r17 and the second round's first try on r18's route left _067283_/B and
+# place19687/A at 322.2 and 321.4 ps of slew at SS (limit 320 ps), the two
+# loads of net _007748_ (driven by u_sample.raw_samples[272]/QN, 25 loads)
+# that lie about 45 um east of the others, and repair_design -slew_margin 5
+# buffered neither. Each load pin still over the limit after repair_design
+# goes behind a buffer beside its net's driver, one buffer per cluster of
+# such loads within slew_feed_cluster um, so that the buffer drives their
+# wire and the driver keeps its near loads.
+set slew_feed_cell BUFx4f_ASAP7_75t_L
+set slew_feed_cluster 30.0
+
+proc mend_far_slew { } {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set loads [dict create]
+  foreach line [split $text \n] {
+    if { ![regexp {^(\S+)\s+-?[0-9.]+\s+-?[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name] } {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if { [llength $pin] == 0 } {
+      puts "slew: $name is a port, left to repair_design"
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if { $iterm eq "NULL" || ![$iterm isInputSignal] || [$iterm getNet] eq "NULL" } {
+      puts "slew: $name is a driver pin, left to repair_design"
+      continue
+    }
+    dict lappend loads [[$iterm getNet] getName] $iterm
+  }
+  set changed {}
+  set index 0
+  dict for { name iterms } $loads {
+    set net [[lindex $iterms 0] getNet]
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" } {
+      puts "slew: net $name has no driver pin, left as it is"
+      continue
+    }
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set location [list [ord::dbu_to_microns $driver_x] [ord::dbu_to_microns $driver_y]]
+    while { [llength $iterms] > 0 } {
+      set first [lindex $iterms 0]
+      set cluster {}
+      set rest {}
+      foreach iterm $iterms {
+        if { [iterm_distance $iterm $first] <= $::slew_feed_cluster } {
+          lappend cluster $iterm
+        } else {
+          lappend rest $iterm
+        }
+      }
+      set iterms $rest
+      set pins [lmap iterm $cluster { iterm_pin $iterm }]
+      insert_buffer -buffer_cell $::slew_feed_cell -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins \
+        -location $location -buffer_name slew_feed_[incr index] -net_name slew_feed_${index}_net
+      lappend changed $net [[lindex $cluster 0] getNet]
+      estimate_changed_nets [list $net [[lindex $cluster 0] getNet]]
+      puts [format "slew: net %s, %d loads up to %.1f um from the driver behind a %s beside it" $name \
+        [llength $cluster] [tcl::mathfunc::max {*}[lmap iterm $cluster { iterm_distance $iterm $driver }]] \
+        $::slew_feed_cell]
+    }
+  }
+  puts "slew: [dict size $loads] nets with load pins over the limit"
+  return $changed
+}
