@@ -276,19 +276,19 @@ Any drop above the bumps, in the bumps, the package or the chip's supply, adds t
 =========================================== ======================= ======================= ================
 Figure                                      Functional workload     Shift workload          Run
 =========================================== ======================= ======================= ================
-Power at TT (0.7 V)                         50.6 mW                 14.4 mW                 r16
-of which SRAM, estimate                     26.2 mW                 0.7 mW                  r16
-Current per rail                            72.3 mA                 20.6 mA                 r16
-Current per rail at 1.25 times the power    90.4 mA                 25.7 mA                 r16
-Mean current of a VDD bump, of a VSS bump   9.0 mA, 10.3 mA         2.6 mA, 2.9 mA          r16
-Static drop VDD, VSS                        1.43%, 1.24%            0.49%, 0.46%            r16
-Worst place, both rails (runs/ir_worst.txt) x 144, y 206 um         x 144, y 206 um         r16
+Power at TT (0.7 V)                         50.6 mW                 14.4 mW                 r18
+of which SRAM, estimate                     26.2 mW                 0.7 mW                  r18
+Current per rail                            72.4 mA                 20.6 mA                 r18
+Current per rail at 1.25 times the power    90.4 mA                 25.8 mA                 r18
+Mean current of a VDD bump, of a VSS bump   9.0 mA, 10.3 mA         2.6 mA, 2.9 mA          r18
+Static drop VDD, VSS                        1.43%, 1.24%            0.49%, 0.46%            r18
+Worst place, both rails (runs/ir_worst.txt) x 144, y 206 um         x 144, y 206 um         r18
 =========================================== ======================= ======================= ================
 
 The functional workload is raw-tile misses mixed with hits (bench run ``test=workload``), and the shift workload is
 random patterns on all chains with every SRAM idle (``test=shift``). The currents are the power divided by the 0.7 V
 supply of the analysis, and a mean per bump divides them by the bumps of the rail. The figures come from the two
-``signoff`` runs of r16 on its final database, and rest on the SRAMs' typical-only views and the requirements' SRAM
+``signoff`` runs of r18 on its final database, and rest on the SRAMs' typical-only views and the requirements' SRAM
 power, so they are estimates. The drop maps are ``runs/images/ir_*.png`` and the worst places ``runs/ir_worst.txt``
 (``make ir-maps``). Run r10 had M8 and M9 straps only under the bumps, and its functional drop (3.84% on VDD, 4.12%
 on VSS) missed the 2.4% limit; the full M8 and M9 grid described here replaced them from r11 on. Peak current in

@@ -16,3 +16,4 @@ r14,6c2d63b,sign-off (zdec and zdec-shift),-0.0257,,-0.0395 (func FF),0,0 (route
 r15,c89d329,routed ECO on r14's route (rejected by its verdict),-0.01246 (func SS; flow extraction of the ECO route),-0.10656,-0.01681 (func FF),,730 router markers after the ECO route,,72722,capture and shift hold met at SS and -13.3 ps at FF; slew 10 violations (222 before); the verdict kept r14's route for fill; sign-off not run
 r16,3af04fc,sign-off with the routed ECO in the chain (zdec and zdec-shift),-0.0074,-0.0430,-0.0265 (func FF),0,0 (router and ECO route); signoff drc passed,9217,72699,both OPEN: setup and hold at port registers and 10 slew pins at SS; hold met at SS in every mode; IR and clock pin slew pass; chain simulation passes; shift hold misses inside group 0 at FF
 r17,3533c79,sign-off with the port clock nets driven again in the routed ECO (zdec and zdec-shift),-0.00498,-0.01227,-0.002462 (func FF),0,0 (router and ECO route); signoff drc passed,9220,,both FAIL only on the stale pending rows of capture and shift hold (now met); open: setup at five return_data registers and one raw_samples register; func hold at FF on 4 and TT on 1 (raw samples and scan inputs); 2 slew pins at SS; IR and clock pin slew pass; chain simulation and shift hold pass
+r18,f066f37,sign-off with the ECO in two rounds (zdec and zdec-shift),-0.001681,-0.001681,0.00055 (func FF),0,0 (router and both ECO routes); signoff drc passed,9226.52,,both OPEN on one item: setup -1.7 ps at SS on the write data of tile cache 6 from u_decoder.buffer_count[0]; hold met in every mode and corner; slew passes; IR and clock pin slew pass; chain simulation and shift hold pass; the rebuild from an empty build at b82d8a2 gave r17 digit for digit

@@ -6,25 +6,24 @@ samples (512 bits). Tiles are stored as planes, as a palette or raw, and misses 
 interface whose returns come back out of order. The block is hardened flat in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C),
 with about 58,000 cells after synthesis and 14 SRAM macros.
 
-![zdec: the 14 SRAM macros (navy), the cell rows between them and the M8 and M9 power mesh (orange and yellow), drawn from the final database of r17](runs/images/zdec_layout.png)
+![zdec: the 14 SRAM macros (navy), the cell rows between them and the M8 and M9 power mesh (orange and yellow), drawn from the final database of r18](runs/images/zdec_layout.png)
 
-The design is **not signed off**, and release 1.0 is not declared. The last full sign-off is run r17 (`make signoff`
-at commit 3533c79, record in `runs/r17-port-clock-nets.rst`), in which the routed timing ECO first drives the slow
-clock nets of the port registers again and then repairs. Static IR drop (func 1.43%, an estimate), clock pin slew,
-routing, DRC, LVS, hold at SS in every mode, hold at every corner in capture and shift, shift-mode hold by hop and
-inside each group, and the chain simulation on the final netlist pass. Still open, with their figures and causes in
-`signoff/pending`: setup by 5.0 ps on 6 endpoints (five `return_data` registers behind `mem_rsp_data`, whose paths
-carry hold buffers that the ECO does not remove, and one `raw_samples` register), func hold by 2.5 ps at FF on 4
-endpoints and 0.25 ps at TT on 1 (raw sample registers and two scan inputs), and 2 data pins up to 2.2 ps over the
-slew limit at SS. Both `signoff` runs of r17 ended SIGNOFF FAIL only because the pending rows of capture and shift
-hold, which now pass, were still listed; those rows are removed at this commit, and no run has yet confirmed OPEN on
-the new list.
+The design is **not signed off**, and release 1.0 is not declared. The last full sign-off is run r18 (`make signoff`
+from the detailed route on, at commit f066f37, record in `runs/r18-eco-rounds.rst`), in which the routed timing ECO
+runs in two rounds: the second reads the first one's extracted route, delays the clock of registers that miss setup
+where their hold pays for it, and also repairs TT. Both `signoff` runs ended SIGNOFF OPEN with one item open: setup
+by 1.7 ps at SS on one endpoint, the write data of tile cache 6 from the decoder's `buffer_count[0]`, a path into
+the macro's typical-only view (an estimate; figure and cause in `signoff/pending`). Hold in every mode and corner
+(worst +0.55 ps, func at FF), data and clock pin slew, static IR drop (func 1.43%, an estimate), routing, DRC, LVS,
+shift-mode hold by hop and inside each group, and the chain simulation on the final netlist pass.
 
-Against r16, r17 took setup from -7.4 ps on 15 endpoints to -5.0 ps on 6, func hold at FF from -26.5 ps on 21 to
--2.5 ps on 4 and at TT from -14.1 to -0.25 ps, capture and shift hold at FF from -22.4 ps to met, and data slew from
-10 pins to 2. The `mem_req_ready` port registers, r16's worst, now meet hold and setup: their clock came through
-long, heavily loaded leaf nets, and a ps of wire delay costs a port register's setup and hold window where cell delay
-widens it (the analysis is in r17's record).
+Against r17, r18 took setup from -5.0 ps on 6 endpoints to -1.7 ps on 1, func hold from -2.5 ps at FF on 4 endpoints
+and -0.25 ps at TT on 1 to met, and data slew from 2 pins to none. The `return_data` registers, r17's worst, meet
+setup since the second round clocks them 19 to 32 ps later at SS. The ECO now reads the extracted parasitics again
+after each resizer command, since the resizer's undone trial moves had left estimates on the nets they touched and
+hidden the `raw_samples` hold misses from the repairs (the analysis is in r18's record). r18 also rebuilt every
+stage from an empty build folder on another machine, and the first ECO round at b82d8a2 gave r17's sign-off
+figures digit for digit.
 
 The specification is in `doc/` (start with `doc/plan.rst`), and the runs are recorded in `runs/`.
 
@@ -47,16 +46,16 @@ reason from a report, a review finding or a failing test.
 | Utilization at floorplan | 47% | 47.00% | r08 |
 | Outline | 3:2, long edges east and west | 172.10 x 259.20 um core (1.51) | r08 |
 | Placed setup at SS | within about 50 ps of 1.0 ns | met, worst slack +6.6 ps with ideal clocks | r08 |
-| SLVT share | at most 32% of cells | passes on r17's final database | r17 |
+| SLVT share | at most 32% of cells | passes on r18's final database | r18 |
 | Group clock trees in func | balanced | means within 12.1 ps at SS and 9.6 ps at FF on the final database | r14 |
 | Ring tree in the test modes | balanced to group 3 below the muxes | 283.4 against 288.7 ps at SS after global route | r09 |
-| Routing | global route without overflow, detailed route clean | no overflow; detailed route and the ECO's route clean (no marker, no antenna violation); sign-off DRC and LVS pass | r17 |
-| Setup in every mode, SS and FF, extracted | no violation | -5.0 ps on 6 endpoints (func, SS; five `return_data` registers, `return_data[26]` the worst, and `raw_samples[204]`) | r17 `signoff` |
-| Hold in every mode, SS and FF, extracted | no violation | met at SS in every mode and at every corner in capture and shift; func -2.5 ps at FF (4 endpoints, worst `raw_samples[338]`) and -0.25 ps at TT (1) | r17 `signoff` |
-| Clock pin slew at TT | at most 60 ps | met | r17 `signoff` |
-| Static IR drop per rail | 2.4% at the workload's power | func 1.43% (worst rail) at 50.6 mW, shift 0.49% at 14.4 mW (estimates) | r17 `signoff` |
-| Hold in shift at each group hop | no violation | met at SS and FF at every hop between groups and inside every group | r17 `scripts/check_shift_hold.tcl` |
-| Chain simulation | passes on the final netlist | passes on r17's final netlist | r17 |
+| Routing | global route without overflow, detailed route clean | no overflow; detailed route and both ECO rounds' routes clean (no marker, no antenna violation); sign-off DRC and LVS pass | r18 |
+| Setup in every mode, SS and FF, extracted | no violation | -1.7 ps on 1 endpoint (func, SS; `g_tile_cache[6].u_tile_cache.u_macro/wd_in[4]` from `u_decoder.buffer_count[0]`, an estimate on the macro's typical-only view); met in capture and shift | r18 `signoff` |
+| Hold in every mode, SS and FF, extracted | no violation | met in every mode at SS, TT and FF (worst +0.55 ps, func at FF, `mem_req_addr[24]`) | r18 `signoff` |
+| Clock pin slew at TT | at most 60 ps | met | r18 `signoff` |
+| Static IR drop per rail | 2.4% at the workload's power | func 1.43% (worst rail) at 50.6 mW, shift 0.49% at 14.4 mW (estimates) | r18 `signoff` |
+| Hold in shift at each group hop | no violation | met at SS and FF at every hop between groups and inside every group | r18 `scripts/check_shift_hold.tcl` |
+| Chain simulation | passes on the final netlist | passes on r18's final netlist | r18 |
 | Four-state reset simulation | no control output unknown after reset | passes | CI |
 | Coverage | 90% of lines and branches | 100% of both (in CI) | CI |
 
@@ -84,9 +83,10 @@ The project needs the installed `signoff` command (the sign-off tool; `signoff h
 | `make signoff-own` | our own checks alone on the final database, with the verdict of the last two `signoff` runs from their status files |
 
 `make signoff` ran uninterrupted for r10, from the routed database on, in 72 minutes on 12 cores (see
-`runs/r10-eco.rst`); its two `signoff` runs took about 55 minutes side by side on six cores each. Through global route
-the flow takes about 1.5 hours on 14 threads, detailed routing about three hours with a peak of 35 GB (r14), and the
-timing ECO about an hour with a peak of 33 GB (r16). `build/` holds every result and is never committed. It may be a link to a folder elsewhere.
+`runs/r10-eco.rst`). On the machine of r18, from an empty build folder on 14 threads, the stages through global route
+took 31 minutes, detailed routing 62 minutes with a peak of 34 GB, each ECO round about 25 minutes with a peak of 33 GB,
+and the two `signoff` runs 27 minutes side by side on six cores each; r14 had taken three hours for detailed routing
+on another machine. `build/` holds every result and is never committed. It may be a link to a folder elsewhere.
 
 ## Own checks
 
