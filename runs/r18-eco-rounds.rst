@@ -205,6 +205,26 @@ Next
 ----
 
 * The last miss, 1.7 ps at a macro pin, is of the size that a route moves. A third round on the second one's
-  extraction is the next step; a probe of it is below.
+  extraction made it worse on the probe below (-22.6 ps after its route); the cause of that is the next thing to
+  read. Other leads: the launching register ``buffer_count[0]`` is clocked 140 ps after the macro, and its fanout
+  trees of 43 and 62 loads carry the path.
 
 The layout picture of r18's final database is ``runs/images/zdec_r18_final.png``.
+
+A third round, probed
+---------------------
+
+The same script ran once more as a probe outside the chain, on the second round's result (8 threads, folder of its
+own; ``ECO_SKEW=1``, SS, TT and FF). ``repair_design`` found one slew violation under the margin, ``repair_timing
+-setup`` swapped the pins of one cell on the one failing endpoint, the skew step put one more clock pin of
+``clknet_leaf_6_u_reorder.return_clk`` behind a buffer, and ``repair_timing -hold`` inserted 5 buffers: 9 cells
+added, 22 nets routed again, with the estimate at setup +0.51 ps and hold +0.45 ps. The route stage took 1,154 s in
+``detailed_route`` (115 markers, then 5 and 0), and its verdict rejected it::
+
+  after    func setup    SS     -22.63 ps      1 failing
+  after    func hold     FF       0.35 ps      0 failing
+  setup: worst -22.63 ps on 1 failing endpoints, was -1.68 ps on 1
+
+The failing endpoint is the same macro pin, now 22.6 ps short. Why the route moved it that far from the estimate was
+not read; the pin swap and the nets that it rerouted are the first place to look. A third round is therefore not in
+the chain.
