@@ -8,26 +8,35 @@ $(eval $(call flow_stage,5_1_leaves,clock_leaves,5_1_groute,$(ROUTE_CLOCKED) flo
 $(eval $(call flow_stage,5_1_ports,port_hold,5_1_leaves,$(ROUTE_CLOCKED) flow/scripts/test_ports.tcl flow/scripts/route_capacity.tcl flow/scripts/hold_chains.tcl))
 $(eval $(call flow_stage,5_1_shift,shift_hold,5_1_ports,$(ROUTE_CLOCKED) constraints/shift.sdc constraints/zdec_test.sdc flow/scripts/route_capacity.tcl flow/scripts/hold_chains.tcl))
 $(eval $(call flow_stage,5_2_route,detail_route,5_1_shift))
-# Timing ECO on the routed database, in two rounds: func, hold and capture
+# Timing ECO on the routed database, in three rounds: func, hold and capture
 # hold repairs on extracted wires, then a detailed route of the nets they
 # changed. The second round reads the first one's result, with every net
 # extracted, may also delay a register's clock for setup
 # (flow/scripts/eco_skew.tcl), and also times and repairs TT, where r17's
-# sign-off found a hold miss that the first round, on SS and FF, could not see. A round's database is its own result when no
-# timing, slew, capacitance or route class got worse than in its input, and a
-# copy of its input otherwise. Fill reads the second round's.
+# sign-off found a hold miss that the first round, on SS and FF, could not see.
+# The third, the same as the second, repairs on the second one's extraction
+# what that route moved; r18 left one setup miss of 1.7 ps after two rounds.
+# Every round first gives a stronger drive to registers too weak for the paths
+# that they launch (flow/scripts/eco_launch.tcl). A round's database is its
+# own result when no timing, slew, capacitance or route class got worse than
+# in its input, and a copy of its input otherwise; a round whose input has no
+# miss keeps it as it is. Fill reads the third round's.
 ECO_INPUTS = $(ROUTE_CLOCKED) flow/scripts/test_ports.tcl flow/scripts/eco_mend.tcl flow/scripts/eco_test.tcl flow/scripts/eco_clock.tcl \
-  flow/scripts/eco_skew.tcl constraints/capture.sdc constraints/shift.sdc constraints/zdec_test.sdc
+  flow/scripts/eco_skew.tcl flow/scripts/eco_launch.tcl constraints/capture.sdc constraints/shift.sdc constraints/zdec_test.sdc
 ECO_PLACE_INPUTS = $(ECO_INPUTS) flow/scripts/route_capacity.tcl flow/scripts/net_names.tcl flow/scripts/hold_chains.tcl
 FLOW_ENV_5_2_eco_place = ECO_INPUT=5_2_route ECO_NAME=5_2_eco ECO_SKEW=0 ECO_CORNERS="SS FF"
 FLOW_ENV_5_2_eco = $(FLOW_ENV_5_2_eco_place)
 FLOW_ENV_5_2_eco2_place = ECO_INPUT=5_2_eco ECO_NAME=5_2_eco2 ECO_SKEW=1 ECO_CORNERS="SS TT FF"
 FLOW_ENV_5_2_eco2 = $(FLOW_ENV_5_2_eco2_place)
+FLOW_ENV_5_2_eco3_place = ECO_INPUT=5_2_eco2 ECO_NAME=5_2_eco3 ECO_SKEW=1 ECO_CORNERS="SS TT FF"
+FLOW_ENV_5_2_eco3 = $(FLOW_ENV_5_2_eco3_place)
 $(eval $(call flow_stage,5_2_eco_place,eco,5_2_route,$(ECO_PLACE_INPUTS)))
 $(eval $(call flow_stage,5_2_eco,eco_route,5_2_eco_place,$(ECO_INPUTS)))
 $(eval $(call flow_stage,5_2_eco2_place,eco,5_2_eco,$(ECO_PLACE_INPUTS)))
 $(eval $(call flow_stage,5_2_eco2,eco_route,5_2_eco2_place,$(ECO_INPUTS)))
-$(eval $(call flow_stage,5_3_fill,fill,5_2_eco2,flow/scripts/net_names.tcl))
+$(eval $(call flow_stage,5_2_eco3_place,eco,5_2_eco2,$(ECO_PLACE_INPUTS)))
+$(eval $(call flow_stage,5_2_eco3,eco_route,5_2_eco3_place,$(ECO_INPUTS)))
+$(eval $(call flow_stage,5_3_fill,fill,5_2_eco3,flow/scripts/net_names.tcl))
 $(eval $(call flow_stage,6_final,final,5_3_fill,$(ROUTE_CLOCKED) flow/scripts/test_ports.tcl))
 
 $(FLOW_BUILD)/6_final_image.stamp: FORCE
@@ -68,7 +77,7 @@ $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final_gds.stamp $(FLOW_BUILD)/6_final
 
 cts: $(FLOW_BUILD)/4_cts.odb
 
-eco: $(FLOW_BUILD)/5_2_eco2.odb
+eco: $(FLOW_BUILD)/5_2_eco3.odb
 
 route: $(FLOW_BUILD)/5_2_route.odb
 

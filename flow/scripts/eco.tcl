@@ -9,6 +9,7 @@ source [file join [file dirname [info script]] net_names.tcl]
 source [file join [file dirname [info script]] hold_chains.tcl]
 source [file join [file dirname [info script]] eco_clock.tcl]
 source [file join [file dirname [info script]] eco_skew.tcl]
+source [file join [file dirname [info script]] eco_launch.tcl]
 
 read_db $build_dir/$eco_input.odb
 read_corner_libraries $eco_corners
@@ -112,6 +113,11 @@ report_worst_slack -min
 repair_step repair_design -slew_margin $eco_slew_margin -verbose
 restore_extracted_parasitics $build_dir/${eco_name}_before.spef $nets_before
 mend_far_slew
+# Registers too weak for the paths that they launch, which the resizer leaves
+# as they are (eco_launch.tcl), ahead of its setup repair
+size_launch_registers
+report_worst_slack -max
+report_worst_slack -min
 # Buffer removal stays out: on r14's route the incremental global route lost
 # the segments of a net that a removed buffer had joined (GRT-0703).
 repair_step repair_timing -setup -skip_buffer_removal -max_passes 2 -max_iterations 200 -verbose

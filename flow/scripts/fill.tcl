@@ -3,8 +3,8 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] net_names.tcl]
 
-# The second ECO round's database, or a copy of its input when its verdict kept that
-read_db $build_dir/5_2_eco2.odb
+# The third ECO round's database, or a copy of its input when its verdict kept that
+read_db $build_dir/5_2_eco3.odb
 
 # Plain fillers of every flavour, since a gap beside an SLVT cell takes an
 # SLVT filler. Decap cells are left out, because placed after routing they

@@ -76,7 +76,7 @@ The project needs the installed `signoff` command (the sign-off tool; `signoff h
 | `make model` | the two Murphi models (outside CI) |
 | `make place` | synthesis through detailed placement, with the layout picture and the floorplan check |
 | `make final`, `make gds` | the clock tree, global route, the three stages after it (slow clock leaves, then hold at pins fed from data ports and between registers, then chain hops and ring crossings in shift), detailed route, the timing ECO, fill and final database, and the GDS |
-| `make eco` | the timing ECO on the routed database, two rounds in the chain to fill, each with repairs inside an incremental global route on extracted wires (`5_2_eco_place`, `5_2_eco2_place`) and then an incremental detailed route and a verdict (`5_2_eco`, `5_2_eco2`) that keeps the round only when no class got worse than in its input, and a copy of its input otherwise. Each round first drives again the slow clock nets of port registers with a narrow setup and hold window (`flow/scripts/eco_clock.tcl`); the second, which reads the first one's extracted route, also delays the clock of registers that miss setup where their hold and the paths that they launch pay for it (`flow/scripts/eco_skew.tcl`) |
+| `make eco` | the timing ECO on the routed database, three rounds in the chain to fill, each with repairs inside an incremental global route on extracted wires (`5_2_eco_place`, `5_2_eco2_place`, `5_2_eco3_place`) and then an incremental detailed route and a verdict (`5_2_eco`, `5_2_eco2`, `5_2_eco3`) that keeps the round only when no class got worse than in its input, and a copy of its input otherwise; a round whose input has no miss keeps it as it is. Each round first drives again the slow clock nets of port registers with a narrow setup and hold window (`flow/scripts/eco_clock.tcl`) and gives a stronger drive to registers too weak for the paths that they launch (`flow/scripts/eco_launch.tcl`); the second and third, which read the previous round's extracted route, also delay the clock of registers that miss setup where their hold and the paths that they launch pay for it (`flow/scripts/eco_skew.tcl`) |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF (one session a corner), netlist, SPEF and the mode SDC in `build/handoff/` |
 | `make signoff` | everything above from a clean checkout, then both `signoff` runs side by side and, beside them on two threads, our own checks: the floorplan check, SLVT share, shift-mode hold by hop at SS and FF, the chain simulation on the final netlist and the four-state reset check |
 | `make ir-maps` | drop maps per rail and workload (`runs/images/ir_*.png`) and the worst place of each (`runs/ir_worst.txt`) from the last `signoff` runs' IR files |
