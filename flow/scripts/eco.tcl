@@ -54,10 +54,11 @@ close $file
 puts [join [figures_lines before $func_before $capture_before $shift_before] \n]
 puts "before   router markers $markers_before, antenna violations $antennas_before"
 
-# A clean route is kept as it is, since every ECO moves wires.
+# A route without a miss is kept as it is, since every ECO moves wires: its
+# capture pins under the repairs' hold margin are then left too.
 set classes [verdict_classes $func_before $capture_before $shift_before]
-set clean [expr { [dict size $capture_misses] == 0 && [dict get $classes slew] == 0 && [dict get $classes cap] == 0 }]
-foreach class {setup hold_func hold_shift} {
+set clean [expr { [dict get $classes slew] == 0 && [dict get $classes cap] == 0 }]
+foreach class {setup hold_func hold_capture hold_shift} {
   if { [lindex [dict get $classes $class] 0] < 0.0 } {
     set clean 0
   }
@@ -68,7 +69,7 @@ if { [dict size [hold_misses 0.0]] > 0 } {
   set clean 0
 }
 if { $clean } {
-  puts "no timing, slew, capacitance or capture hold miss, nothing to repair"
+  puts "no timing, slew or capacitance miss, nothing to repair"
   save_stage ${eco_name}_place
   exit
 }

@@ -415,17 +415,26 @@ proc net_states { } {
 }
 
 # The classes that got worse from one set of figures to the other, one line
-# each. A timing class is worse when its worst slack falls, or when it fails
-# on more endpoints than before. Slack is compared to 0.01 ps, since the
-# figures come from two extractions of partly different wires.
+# each. A timing class is worse when its worst slack falls below both its
+# old worst and verdict_reserve, or when it fails on more endpoints than
+# before. Slack is compared to 0.01 ps, since the figures come from two
+# extractions of partly different wires. A class that keeps the reserve is
+# not worse for a lower slack: the second round on run r19's first round
+# met every class (setup +3.01 ps, hold +0.28 ps at FF, no slew pin over)
+# and was rejected, since capture hold at FF had gone from +3.53 to +3.25 ps.
+# The flow's extraction and sign-off's gave the same setup slack to the
+# thousandth of a ps on r18 and hold 0.1 ps apart, which the reserve covers.
+set verdict_reserve 1.0
+
 proc worse_classes { before after } {
+  global verdict_reserve
   set lines {}
   set old [verdict_classes [dict get $before func] [dict get $before capture] [dict get $before shift]]
   set new [verdict_classes [dict get $after func] [dict get $after capture] [dict get $after shift]]
   foreach class {setup hold_func hold_capture hold_shift} {
     lassign [dict get $old $class] old_worst old_failing
     lassign [dict get $new $class] new_worst new_failing
-    if { $new_worst < $old_worst - 0.01 || ($new_worst < 0.0 && $new_failing > $old_failing) } {
+    if { ($new_worst < $old_worst - 0.01 && $new_worst < $verdict_reserve) || ($new_worst < 0.0 && $new_failing > $old_failing) } {
       lappend lines [format "%s: worst %.2f ps on %d failing endpoints, was %.2f ps on %d" \
         $class $new_worst $new_failing $old_worst $old_failing]
     }
