@@ -16,4 +16,4 @@ include $(filter-out mk/flow.mk,$(sort $(wildcard mk/*.mk)))
 all: handoff
 
 # Checks that every landing must pass
-ci: signoff-ci flow-ci early-ci reset-xcheck
+ci: signoff-ci flow-ci early-ci reset-xcheck eco-verdict-test

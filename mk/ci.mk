@@ -2,7 +2,7 @@
 
 SIGNOFF_CORES ?= 12
 
-.PHONY: signoff-ci early-ci
+.PHONY: signoff-ci early-ci eco-verdict-test
 
 # Bench, design rules, coverage and mutants on the RTL
 signoff-ci:
@@ -13,3 +13,7 @@ signoff-ci:
 early-ci: $(FLOW_BUILD)/3_stitch.odb macro-power-views
 	signoff run signoff/zdec.toml -j $(SIGNOFF_CORES) --early $(FLOW_BUILD)/3_stitch.odb \
 	  --out $(BUILD)/signoff/ci-early
+
+# The routed ECO's verdict on the figures of recorded routes (tests/eco_verdict.tcl)
+eco-verdict-test:
+	tclsh tests/eco_verdict.tcl

@@ -71,7 +71,7 @@ The project needs the installed `signoff` command (the sign-off tool; `signoff h
 
 | Command | What it does |
 |---|---|
-| `.ci/run` | the landing checks (the steps of `make ci`): bench, design rules, coverage and mutants through `signoff`, the flow through scan stitching after global placement, `signoff --early` on that database, the floorplan check and the four-state reset check |
+| `.ci/run` | the landing checks (the steps of `make ci`): bench, design rules, coverage and mutants through `signoff`, the flow through scan stitching after global placement, `signoff --early` on that database, the floorplan check, the four-state reset check, and the routed ECO's verdict on the figures of recorded routes (`tests/eco_verdict.tcl`, which fails on a copy of `eco_mend.tcl` whose reserve is 100 ps) |
 | `make bench` | every bench run on the RTL in Verilator |
 | `make model` | the two Murphi models (outside CI) |
 | `make place` | synthesis through detailed placement, with the layout picture and the floorplan check |
