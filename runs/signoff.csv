@@ -10,20 +10,20 @@ zdec,bench_shift_end_ns,11698
 zdec,bench_shift_start_ns,1697
 zdec,bench_workload_end_ns,11609
 zdec,bench_workload_start_ns,939
-zdec,cell_area_um2,9226.52
+zdec,cell_area_um2,9226.03
 zdec,core_area_um2,44607.8
 zdec,die_area_um2,46489.7
 zdec,excepted_endpoints,30039
 zdec,exceptions,19
 zdec,hit_samples_per_evaluator_kcycle,1000
-zdec,hold_slack_ns,0.00055
+zdec,hold_slack_ns,0.000363
 zdec,max_delays_ns,1
 zdec,period_ns,1
-zdec,power_mw,50.6473
-zdec,setup_slack_ns,-0.001681
+zdec,power_mw,50.6492
+zdec,setup_slack_ns,0.003129
 zdec,synth_cells,57660
 zdec,timed_endpoints,66797
-zdec,wire_length_um,703223
+zdec,wire_length_um,703227
 zdec-shift,bench_cold_fill_cycles_per_tile,55.58
 zdec-shift,bench_compressed_fill_cycles_per_tile,2.01
 zdec-shift,bench_cycles,6108
@@ -35,17 +35,17 @@ zdec-shift,bench_shift_end_ns,11698
 zdec-shift,bench_shift_start_ns,1697
 zdec-shift,bench_workload_end_ns,11609
 zdec-shift,bench_workload_start_ns,939
-zdec-shift,cell_area_um2,9226.52
+zdec-shift,cell_area_um2,9226.03
 zdec-shift,core_area_um2,44607.8
 zdec-shift,die_area_um2,46489.7
 zdec-shift,excepted_endpoints,30039
 zdec-shift,exceptions,19
 zdec-shift,hit_samples_per_evaluator_kcycle,1000
-zdec-shift,hold_slack_ns,0.00055
+zdec-shift,hold_slack_ns,0.000363
 zdec-shift,max_delays_ns,1
 zdec-shift,period_ns,1
-zdec-shift,power_mw,14.4304
-zdec-shift,setup_slack_ns,-0.001681
+zdec-shift,power_mw,14.4305
+zdec-shift,setup_slack_ns,0.003129
 zdec-shift,synth_cells,57660
 zdec-shift,timed_endpoints,66797
-zdec-shift,wire_length_um,703223
+zdec-shift,wire_length_um,703227
