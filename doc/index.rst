@@ -11,3 +11,4 @@ ZDEC is the depth-tile decompressor and sampler in front of each texture unit, h
    integration
    design_review
    model_checking
+   release-1.0

@@ -276,19 +276,19 @@ Any drop above the bumps, in the bumps, the package or the chip's supply, adds t
 =========================================== ======================= ======================= ================
 Figure                                      Functional workload     Shift workload          Run
 =========================================== ======================= ======================= ================
-Power at TT (0.7 V)                         50.6 mW                 14.4 mW                 r18
-of which SRAM, estimate                     26.2 mW                 0.7 mW                  r18
-Current per rail                            72.4 mA                 20.6 mA                 r18
-Current per rail at 1.25 times the power    90.4 mA                 25.8 mA                 r18
-Mean current of a VDD bump, of a VSS bump   9.0 mA, 10.3 mA         2.6 mA, 2.9 mA          r18
-Static drop VDD, VSS                        1.43%, 1.24%            0.49%, 0.46%            r18
-Worst place, both rails (runs/ir_worst.txt) x 144, y 206 um         x 144, y 206 um         r18
+Power at TT (0.7 V)                         50.6 mW                 14.4 mW                 r19
+of which SRAM, estimate                     26.2 mW                 0.7 mW                  r19
+Current per rail                            72.4 mA                 20.6 mA                 r19
+Current per rail at 1.25 times the power    90.4 mA                 25.8 mA                 r19
+Mean current of a VDD bump, of a VSS bump   9.0 mA, 10.3 mA         2.6 mA, 2.9 mA          r19
+Static drop VDD, VSS                        1.43%, 1.24%            0.49%, 0.46%            r19
+Worst place, both rails (runs/ir_worst.txt) x 144, y 206 um         x 144, y 206 um         r19
 =========================================== ======================= ======================= ================
 
 The functional workload is raw-tile misses mixed with hits (bench run ``test=workload``), and the shift workload is
 random patterns on all chains with every SRAM idle (``test=shift``). The currents are the power divided by the 0.7 V
 supply of the analysis, and a mean per bump divides them by the bumps of the rail. The figures come from the two
-``signoff`` runs of r18 on its final database, and rest on the SRAMs' typical-only views and the requirements' SRAM
+``signoff`` runs of r19 on its final database, and rest on the SRAMs' typical-only views and the requirements' SRAM
 power, so they are estimates. The drop maps are ``runs/images/ir_*.png`` and the worst places ``runs/ir_worst.txt``
 (``make ir-maps``). Run r10 had M8 and M9 straps only under the bumps, and its functional drop (3.84% on VDD, 4.12%
 on VSS) missed the 2.4% limit; the full M8 and M9 grid described here replaced them from r11 on. Peak current in
@@ -343,3 +343,21 @@ the block's layout and parasitics.
 The block's shift-mode IR drop and shift-mode hold results are not among the views. They come from ``signoff run
 signoff/zdec.toml -D workload=shift -D suffix=-shift`` and from ``scripts/check_shift_hold.tcl`` in ``make signoff``,
 and each run's figures are recorded in ``runs/``.
+
+Shift-mode hold of run r19, on its final database with its extracted parasitics (``scripts/check_shift_hold.tcl``
+at SS and FF): the worst hold slack over every endpoint between the scan clocks of a pair of groups, chain hops (a
+flop's scan output to the next flop's scan input) among them. Every hop of every chain has a hold check (8,146 of
+8,146 scan inputs and outputs), and no endpoint fails. Pairs of groups with no chain hop between them (from a group
+to a higher one, or two groups apart) hold by 1.26 ns or more and are left out of the table.
+
+=============================== =============== ============= =============
+Scan clocks                      chain hops      worst at SS   worst at FF
+=============================== =============== ============= =============
+inside group 0 (scan_clk0)       2,802           +7.4 ps       +3.3 ps
+inside group 1 (scan_clk1)       2,005           +23.7 ps      +5.3 ps
+inside group 2 (scan_clk2)       1,486           +29.9 ps      +6.5 ps
+inside group 3 (scan_clk3)       1,805           +14.9 ps      +4.8 ps
+group 1 to group 0               16              +1,293.9 ps   +1,257.0 ps
+group 2 to group 1               16              +1,131.5 ps   +1,167.7 ps
+group 3 to group 2               16              +1,425.2 ps   +1,359.4 ps
+=============================== =============== ============= =============

@@ -17,3 +17,4 @@ r15,c89d329,routed ECO on r14's route (rejected by its verdict),-0.01246 (func S
 r16,3af04fc,sign-off with the routed ECO in the chain (zdec and zdec-shift),-0.0074,-0.0430,-0.0265 (func FF),0,0 (router and ECO route); signoff drc passed,9217,72699,both OPEN: setup and hold at port registers and 10 slew pins at SS; hold met at SS in every mode; IR and clock pin slew pass; chain simulation passes; shift hold misses inside group 0 at FF
 r17,3533c79,sign-off with the port clock nets driven again in the routed ECO (zdec and zdec-shift),-0.00498,-0.01227,-0.002462 (func FF),0,0 (router and ECO route); signoff drc passed,9220,,both FAIL only on the stale pending rows of capture and shift hold (now met); open: setup at five return_data registers and one raw_samples register; func hold at FF on 4 and TT on 1 (raw samples and scan inputs); 2 slew pins at SS; IR and clock pin slew pass; chain simulation and shift hold pass
 r18,f066f37,sign-off with the ECO in two rounds (zdec and zdec-shift),-0.001681,-0.001681,0.00055 (func FF),0,0 (router and both ECO routes); signoff drc passed,9226.52,,both OPEN on one item: setup -1.7 ps at SS on the write data of tile cache 6 from u_decoder.buffer_count[0]; hold met in every mode and corner; slew passes; IR and clock pin slew pass; chain simulation and shift hold pass; the rebuild from an empty build at b82d8a2 gave r17 digit for digit
+r19,4efebff,sign-off with launching registers resized in the ECO and a third ECO round (zdec and zdec-shift),0.003129,0,0.000363 (func FF),0,0 (router and the ECO routes); signoff drc passed,9226.03,,both SIGNOFF PASS (29 checks); setup met in every mode and corner (worst +3.1 ps func SS); hold met (worst +0.36 ps func FF); slew and clock pin slew pass; IR 1.43% func (estimate); chain simulation; shift hold and reset check pass

@@ -6,24 +6,23 @@ samples (512 bits). Tiles are stored as planes, as a palette or raw, and misses 
 interface whose returns come back out of order. The block is hardened flat in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C),
 with about 58,000 cells after synthesis and 14 SRAM macros.
 
-![zdec: the 14 SRAM macros (navy), the cell rows between them and the M8 and M9 power mesh (orange and yellow), drawn from the final database of r18](runs/images/zdec_layout.png)
+![zdec: the 14 SRAM macros (navy), the cell rows between them and the M8 and M9 power mesh (orange and yellow), drawn from the final database of r19](runs/images/zdec_layout.png)
 
-The design is **not signed off**, and release 1.0 is not declared. The last full sign-off is run r18 (`make signoff`
-from the detailed route on, at commit f066f37, record in `runs/r18-eco-rounds.rst`), in which the routed timing ECO
-runs in two rounds: the second reads the first one's extracted route, delays the clock of registers that miss setup
-where their hold pays for it, and also repairs TT. Both `signoff` runs ended SIGNOFF OPEN with one item open: setup
-by 1.7 ps at SS on one endpoint, the write data of tile cache 6 from the decoder's `buffer_count[0]`, a path into
-the macro's typical-only view (an estimate; figure and cause in `signoff/pending`). Hold in every mode and corner
-(worst +0.55 ps, func at FF), data and clock pin slew, static IR drop (func 1.43%, an estimate), routing, DRC, LVS,
-shift-mode hold by hop and inside each group, and the chain simulation on the final netlist pass.
+The design is **signed off**, and **release 1.0** is declared (release note `doc/release-1.0.rst`). Run r19
+(`make signoff` from the routed timing ECO on, at commit 4efebff, record in `runs/r19-launch-registers.rst`) gave
+SIGNOFF PASS for `zdec` and `zdec-shift`, 29 checks each, and every own check passed. Setup is met in every mode and
+corner (worst +3.1 ps, func at SS, `mem_req_ready` into `u_reorder.mem_req_id[5]`), hold too (worst +0.36 ps, func
+at FF, `mem_req_ready` into `u_reorder.mem_req_addr[24]`), and so are data and clock pin slew, static IR drop (func
+1.43%, an estimate), routing, DRC, LVS, shift-mode hold by hop and inside each group, and the chain simulation on
+the final netlist. The release runs (`signoff run --release`, both workloads, at commit 3657a8d on the same
+database) gave SIGNOFF PASS too, 30 checks each, the record check among them.
 
-Against r17, r18 took setup from -5.0 ps on 6 endpoints to -1.7 ps on 1, func hold from -2.5 ps at FF on 4 endpoints
-and -0.25 ps at TT on 1 to met, and data slew from 2 pins to none. The `return_data` registers, r17's worst, meet
-setup since the second round clocks them 19 to 32 ps later at SS. The ECO now reads the extracted parasitics again
-after each resizer command, since the resizer's undone trial moves had left estimates on the nets they touched and
-hidden the `raw_samples` hold misses from the repairs (the analysis is in r18's record). r18 also rebuilt every
-stage from an empty build folder on another machine, and the first ECO round at b82d8a2 gave r17's sign-off
-figures digit for digit.
+Against r18, r19 took the last setup miss (-1.7 ps at SS on the write data of tile cache 6) to met. The register
+that launched it, `u_decoder.buffer_count[0]`, was the weakest scan flop driving 16 loads, which neither ECO round's
+resizer had resized; the routed ECO now gives such a register the stronger drive of its cell that its paths need, ahead of the
+setup repair (`flow/scripts/eco_launch.tcl`). The ECO's verdict also keeps a round whose classes all stay met, and a
+third round joins the chain for what a second round's route leaves (in r19 it found no miss and kept its input).
+Figures that rest on the SRAMs' typical-only views (paths at the macros, power and IR) are estimates.
 
 The specification is in `doc/` (start with `doc/plan.rst`), and the runs are recorded in `runs/`.
 
@@ -46,16 +45,16 @@ reason from a report, a review finding or a failing test.
 | Utilization at floorplan | 47% | 47.00% | r08 |
 | Outline | 3:2, long edges east and west | 172.10 x 259.20 um core (1.51) | r08 |
 | Placed setup at SS | within about 50 ps of 1.0 ns | met, worst slack +6.6 ps with ideal clocks | r08 |
-| SLVT share | at most 32% of cells | passes on r18's final database | r18 |
+| SLVT share | at most 32% of cells | 2.11% (1,537 of 72,783 cells) on r19's final database | r19 |
 | Group clock trees in func | balanced | means within 12.1 ps at SS and 9.6 ps at FF on the final database | r14 |
 | Ring tree in the test modes | balanced to group 3 below the muxes | 283.4 against 288.7 ps at SS after global route | r09 |
-| Routing | global route without overflow, detailed route clean | no overflow; detailed route and both ECO rounds' routes clean (no marker, no antenna violation); sign-off DRC and LVS pass | r18 |
-| Setup in every mode, SS and FF, extracted | no violation | -1.7 ps on 1 endpoint (func, SS; `g_tile_cache[6].u_tile_cache.u_macro/wd_in[4]` from `u_decoder.buffer_count[0]`, an estimate on the macro's typical-only view); met in capture and shift | r18 `signoff` |
-| Hold in every mode, SS and FF, extracted | no violation | met in every mode at SS, TT and FF (worst +0.55 ps, func at FF, `mem_req_addr[24]`) | r18 `signoff` |
-| Clock pin slew at TT | at most 60 ps | met | r18 `signoff` |
-| Static IR drop per rail | 2.4% at the workload's power | func 1.43% (worst rail) at 50.6 mW, shift 0.49% at 14.4 mW (estimates) | r18 `signoff` |
-| Hold in shift at each group hop | no violation | met at SS and FF at every hop between groups and inside every group | r18 `scripts/check_shift_hold.tcl` |
-| Chain simulation | passes on the final netlist | passes on r18's final netlist | r18 |
+| Routing | global route without overflow, detailed route clean | no overflow; detailed route and the ECO rounds' routes clean (no marker, no antenna violation); sign-off DRC and LVS pass | r19 |
+| Setup in every mode, SS and FF, extracted | no violation | met in every mode at SS, TT and FF (worst +3.1 ps, func at SS, `mem_req_id[5]` from `mem_req_ready`); paths at the macros rest on their typical-only views (estimates) | r19 `signoff` |
+| Hold in every mode, SS and FF, extracted | no violation | met in every mode at SS, TT and FF (worst +0.36 ps, func at FF, `mem_req_addr[24]`; capture and shift +3.25 ps at FF) | r19 `signoff` |
+| Clock pin slew at TT | at most 60 ps | met, worst 46.0 ps | r19 `signoff` |
+| Static IR drop per rail | 2.4% at the workload's power | func 1.43% (worst rail) at 50.6 mW, shift 0.49% at 14.4 mW (estimates) | r19 `signoff` |
+| Hold in shift at each group hop | no violation | met at SS and FF at every hop between groups and inside every group (worst +3.3 ps at FF, inside group 0; table in `doc/integration.rst`) | r19 `scripts/check_shift_hold.tcl` |
+| Chain simulation | passes on the final netlist | passes on r19's final netlist (8,130 bits, no mismatch) | r19 |
 | Four-state reset simulation | no control output unknown after reset | passes | CI |
 | Coverage | 90% of lines and branches | 100% of both (in CI) | CI |
 
@@ -76,7 +75,7 @@ The project needs the installed `signoff` command (the sign-off tool; `signoff h
 | `make model` | the two Murphi models (outside CI) |
 | `make place` | synthesis through detailed placement, with the layout picture and the floorplan check |
 | `make final`, `make gds` | the clock tree, global route, the three stages after it (slow clock leaves, then hold at pins fed from data ports and between registers, then chain hops and ring crossings in shift), detailed route, the timing ECO, fill and final database, and the GDS |
-| `make eco` | the timing ECO on the routed database, three rounds in the chain to fill, each with repairs inside an incremental global route on extracted wires (`5_2_eco_place`, `5_2_eco2_place`, `5_2_eco3_place`) and then an incremental detailed route and a verdict (`5_2_eco`, `5_2_eco2`, `5_2_eco3`) that keeps the round only when no class got worse than in its input, and a copy of its input otherwise; a round whose input has no miss keeps it as it is. Each round first drives again the slow clock nets of port registers with a narrow setup and hold window (`flow/scripts/eco_clock.tcl`) and gives a stronger drive to registers too weak for the paths that they launch (`flow/scripts/eco_launch.tcl`); the second and third, which read the previous round's extracted route, also delay the clock of registers that miss setup where their hold and the paths that they launch pay for it (`flow/scripts/eco_skew.tcl`) |
+| `make eco` | the timing ECO on the routed database, three rounds in the chain to fill, each with repairs inside an incremental global route on extracted wires (`5_2_eco_place`, `5_2_eco2_place`, `5_2_eco3_place`) and then an incremental detailed route and a verdict (`5_2_eco`, `5_2_eco2`, `5_2_eco3`) that keeps the round only when no class got worse than in its input (a class that still holds 1 ps of slack does not count as worse), and a copy of its input otherwise; a round whose input has no miss keeps it as it is. Each round first drives again the slow clock nets of port registers with a narrow setup and hold window (`flow/scripts/eco_clock.tcl`) and gives a stronger drive to registers too weak for the paths that they launch (`flow/scripts/eco_launch.tcl`); the second and third, which read the previous round's extracted route, also delay the clock of registers that miss setup where their hold and the paths that they launch pay for it (`flow/scripts/eco_skew.tcl`) |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF (one session a corner), netlist, SPEF and the mode SDC in `build/handoff/` |
 | `make signoff` | everything above from a clean checkout, then both `signoff` runs side by side and, beside them on two threads, our own checks: the floorplan check, SLVT share, shift-mode hold by hop at SS and FF, the chain simulation on the final netlist and the four-state reset check |
 | `make ir-maps` | drop maps per rail and workload (`runs/images/ir_*.png`) and the worst place of each (`runs/ir_worst.txt`) from the last `signoff` runs' IR files |
@@ -86,7 +85,8 @@ The project needs the installed `signoff` command (the sign-off tool; `signoff h
 `runs/r10-eco.rst`). On the machine of r18, from an empty build folder on 14 threads, the stages through global route
 took 31 minutes, detailed routing 62 minutes with a peak of 34 GB, each ECO round about 25 minutes with a peak of 33 GB,
 and the two `signoff` runs 27 minutes side by side on six cores each; r14 had taken three hours for detailed routing
-on another machine. `build/` holds every result and is never committed. It may be a link to a folder elsewhere.
+on another machine. In r19 (same machine) a third ECO round that finds no miss takes 8 minutes, and fill through
+the sign-off verdict took about 32 minutes. `build/` holds every result and is never committed. It may be a link to a folder elsewhere.
 
 ## Own checks
 
