@@ -66,10 +66,11 @@ The rounds
   u_decoder.buffer_count\[0\]$_SDFF_PN0_: SDFHx1_ASAP7_75t_SL to SDFHx4_ASAP7_75t_SL, setup through its outputs -32.92 to 23.18 ps at SS, hold of the paths it launches 28.08 to 8.81 ps
   u_request.queue_head\[2\]$_SDFF_PN0_: SDFHx2_ASAP7_75t_SL to SDFHx4_ASAP7_75t_SL, setup through its outputs -25.54 to 11.35 ps at SS, hold of the paths it launches 32.43 to 19.15 ps
 
-(-32.92 ps is the path after the round's port clock nets were driven again, ahead of the repairs.) The round's
+(-32.92 ps is the path after the round had driven its port clock nets again and run ``repair_design``; the
+input route's worst was -25.71 ps.) The round's
 estimate ended at setup -2.77 ps and hold -1.78 ps; its route left setup -4.53 ps on 4 ``return_data`` registers,
 hold -0.40 ps at FF on one endpoint and 2 slew pins, as r18's first round did (-4.08 ps on 3, -0.50 ps, 2). The second
-round resized ``u_decoder.buffer_count[1]`` (SDFHx1 to SDFHx2, 4.70 to 24.64 ps), delayed the clock of 24 registers
+round resized ``u_decoder.buffer_count[1]`` (SDFHx1 to SDFHx2, 4.70 to 24.64 ps), delayed the clock of 25 registers
 on 8 clock nets (``eco_skew.tcl``), put the two far loads of ``_007748_`` behind a buffer and inserted 16 hold buffers
 and 6 branch cells: 73 cells added, 6 resized or moved, 162 nets routed again (734 s in ``detailed_route``: 448
 markers, then 28, 16 and 0). Its estimate ended at setup +1.98 ps and hold +1.26 ps, and its route at::
