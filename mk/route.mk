@@ -54,24 +54,29 @@ route_orfs = $(shell $(FLOW_ORFS) print-$(1) | sed -n 's/^$(1): //p')
 $(FLOW_BUILD)/6_final_gds.stamp: FORCE
 	$(call flow_stamp,flow/config.mk,$(shell klayout -v))
 
-$(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final_gds.stamp $(FLOW_BUILD)/6_final.odb
+# $(1): the folder of the final database
+define stream_gds
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
 	  --template $(call route_orfs,KLAYOUT_TECH_FILE) \
-	  --output $(FLOW_BUILD)/klayout.lyt \
+	  --output $(1)/klayout.lyt \
 	  --lef-files $(call route_orfs,TECH_LEF) $(call route_orfs,SC_LEF) $(call route_orfs,ADDITIONAL_LEFS) \
-	  --reference-dir $(FLOW_BUILD)
+	  --reference-dir $(1)
 	GDS_ALLOW_EMPTY='$(call route_orfs,GDS_ALLOW_EMPTY)' klayout -zz \
 	  -rd design_name=zdec \
-	  -rd in_def=$(FLOW_BUILD)/6_final.def \
+	  -rd in_def=$(1)/6_final.def \
 	  -rd in_files="$(call route_orfs,GDS_FILES)" \
 	  -rd seal_file= \
-	  -rd out_file=$(@:.gds=.tmp.gds) \
-	  -rd tech_file=$(FLOW_BUILD)/klayout.lyt \
+	  -rd out_file=$(1)/6_final.tmp.gds \
+	  -rd tech_file=$(1)/klayout.lyt \
 	  -rd layer_map=$(call route_orfs,GDS_LAYER_MAP) \
-	  -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_BUILD)/logs/6_final_gds.log 2>&1 \
-	  || { tail -20 $(FLOW_BUILD)/logs/6_final_gds.log; exit 1; }
-	! grep -q '^\[ERROR\]' $(FLOW_BUILD)/logs/6_final_gds.log
-	mv -f $(@:.gds=.tmp.gds) $@
+	  -r $(FLOW_HOME)/util/def2stream.py > $(1)/logs/6_final_gds.log 2>&1 \
+	  || { tail -20 $(1)/logs/6_final_gds.log; exit 1; }
+	! grep -q '^\[ERROR\]' $(1)/logs/6_final_gds.log
+	mv -f $(1)/6_final.tmp.gds $(1)/6_final.gds
+endef
+
+$(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final_gds.stamp $(FLOW_BUILD)/6_final.odb
+	$(call stream_gds,$(FLOW_BUILD))
 
 .PHONY: cts route eco final gds
 
