@@ -2,12 +2,17 @@
 
 SIGNOFF_CORES ?= 12
 
-.PHONY: signoff-ci early-ci eco-verdict-test
+.PHONY: signoff-ci signoff-ci-1.1 early-ci eco-verdict-test
 
 # Bench, design rules, coverage and mutants on the RTL
 signoff-ci:
 	signoff run signoff/zdec.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants \
 	  --out $(BUILD)/signoff/ci-function
+
+# The same on release 1.1's patched copy of the sources
+signoff-ci-1.1: eco-copy
+	signoff run signoff/zdec_1_1.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants \
+	  --out $(BUILD)/signoff/ci-function-1.1
 
 # Constraints and taps on the globally placed database with its chains
 early-ci: $(FLOW_BUILD)/3_stitch.odb macro-power-views

@@ -1,7 +1,8 @@
 # Sign-off of the final database by the sign-off command in both workloads and by our own checks
 
 SIGNOFF_LOGS = $(BUILD)/signoff-logs
-SIGNOFF_STEPS = signoff-func signoff-shift floorplan-final slvt-check shift-hold-SS shift-hold-FF chain-sim reset-xcheck
+SIGNOFF_STEPS = signoff-func signoff-shift floorplan-final slvt-check shift-hold-SS shift-hold-FF chain-sim reset-xcheck \
+  $(ECO_SIGNOFF_STEPS)
 SIGNOFF_FINAL = $(abspath $(FLOW_BUILD))/6_final
 
 SHIFT_HOLD = SHIFT_DB=$(SIGNOFF_FINAL).odb SHIFT_SPEF=$(SIGNOFF_FINAL).spef \
@@ -10,18 +11,22 @@ SHIFT_HOLD = SHIFT_DB=$(SIGNOFF_FINAL).odb SHIFT_SPEF=$(SIGNOFF_FINAL).spef \
 .PHONY: signoff signoff-own signoff-verdict signoff-func signoff-shift floorplan-final slvt-check shift-hold
 
 # Every step runs even after an earlier one fails, with its output in a log of its own and its status in a file
-# beside it. The two sign-off runs go side by side, each with half the cores, and our own checks run one after
-# another beside them on two threads. The recipe shell stops at the first failing command, so each step's status
-# is caught with ||.
-SIGNOFF_OWN_STEPS = $(filter-out signoff-func signoff-shift,$(SIGNOFF_STEPS))
+# beside it. Each release's two sign-off runs go side by side, each with half the cores, release 1.0's first, and
+# our own checks run one after another beside them on two threads. The recipe shell stops at the first failing
+# command, so each step's status is caught with ||.
+SIGNOFF_RUNS = signoff-func signoff-shift $(filter signoff-%,$(ECO_SIGNOFF_STEPS))
+SIGNOFF_OWN_STEPS = $(filter-out $(SIGNOFF_RUNS),$(SIGNOFF_STEPS))
 
-signoff: gds handoff bumps macro-power-views
+signoff: gds handoff bumps macro-power-views eco-gds eco-copy
 	@mkdir -p $(SIGNOFF_LOGS)
 	@rm -f $(SIGNOFF_LOGS)/*.status
-	@for step in signoff-func signoff-shift; do \
-	  ( status=0; $(MAKE) --no-print-directory $$step SIGNOFF_CORES=$$(( $(SIGNOFF_CORES) / 2 )) \
-	      > $(SIGNOFF_LOGS)/$$step.log 2>&1 || status=$$?; echo $$status > $(SIGNOFF_LOGS)/$$step.status ) & \
-	done; \
+	@( for pair in "signoff-func signoff-shift" "$(filter signoff-%,$(ECO_SIGNOFF_STEPS))"; do \
+	    for step in $$pair; do \
+	      ( status=0; $(MAKE) --no-print-directory $$step SIGNOFF_CORES=$$(( $(SIGNOFF_CORES) / 2 )) \
+	          > $(SIGNOFF_LOGS)/$$step.log 2>&1 || status=$$?; echo $$status > $(SIGNOFF_LOGS)/$$step.status ) & \
+	    done; \
+	    wait; \
+	  done ) & \
 	( for step in $(SIGNOFF_OWN_STEPS); do \
 	    status=0; $(MAKE) --no-print-directory $$step THREADS=2 > $(SIGNOFF_LOGS)/$$step.log 2>&1 || status=$$?; \
 	    echo $$status > $(SIGNOFF_LOGS)/$$step.status; \
