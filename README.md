@@ -6,7 +6,7 @@ samples (512 bits). Tiles are stored as planes, as a palette or raw, and misses 
 interface whose returns come back out of order. The block is hardened flat in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C),
 with about 58,000 cells after synthesis and 14 SRAM macros.
 
-![zdec: the 14 SRAM macros (navy), the cell rows between them and the M8 and M9 power mesh (orange and yellow), drawn from the final database of r19](runs/images/zdec_layout.png)
+![zdec from the final database of r19: the 14 SRAM macros (navy), the standard-cell rows between them (teal) and the M8 and M9 power straps as thin centre lines (orange and yellow)](runs/images/zdec_layout.png)
 
 The design is **signed off**, and **release 1.0** is declared (release note `doc/release-1.0.rst`). Run r19
 (`make signoff` from the routed timing ECO on, at commit 4efebff, record in `runs/r19-launch-registers.rst`) gave
