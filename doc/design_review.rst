@@ -132,3 +132,61 @@ crossings over the macro columns to M6. It checked and found consistent the macr
 175 by 262 um outline, the seven-cycle hit path, the SRAM and return path timing, the chain order from group 3 to 0
 with 1.25 ns of hold at each hop, fill at the head for sequences on one line, and the conversion of the IR limit to
 2.4%.
+
+Release 1.1
+-----------
+
+The change of release 1.1, which drops a return for a slot that is not outstanding, was reviewed the same way. The
+review had the requirements, this plan, the interface and the RTL patch only, and worked stray returns cycle by cycle
+in the cycle that their slot is issued, released or returned, in the drain window after a core reset and just after
+it, during a flush, to a read held in the port, to an idle slot, to a beat waiting for release, as duplicates and in
+bursts, and across ID wrap-around, a full ring and scan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 33 31 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covering test or run
+   * - DR-16
+     - high
+     - The patch shows the transfer term on the buffer write only. If the slot decode of the arrival and outstanding
+       bits used ``return_valid``, a stray return to read 12 while it waits in the port (issued at cycle 20,
+       ``mem_req_ready`` low until cycle 30) would set ``arrived[12]`` over the previous use's beat, and the real
+       return would then be dropped. In the issue cycle itself the clear would win over the set and the block would
+       deadlock.
+     - None needed in the RTL. The slot decode of the reorder unit is enabled by ``buffer_write``, which the patch
+       qualifies, so a dropped return reaches neither bit. The plan now states that the one qualified enable drives
+       all three.
+     - ``test=stray`` (reads held in the port, compressed and raw, with ``mem_req_ready`` low), equivalence of the
+       ECO's netlist with the patched RTL
+   * - DR-17
+     - medium
+     - The interface and plan still described release 1.0, where such a return can overwrite a beat that waits for
+       release. A bench written from them could not check the owner's samples, and a mutant that restores the old
+       write enable would survive.
+     - Interface (Memory reads and returns, Where requests meet) and plan (Misses and ordering, runs) describe 1.1
+       and say how 1.0 differs. A new run sends stray returns to every kind of slot.
+     - ``test=stray``, which fails on release 1.0's RTL in three of its four parts
+   * - DR-18
+     - low
+     - A late duplicate that arrives after the slot's next read has transferred, a misrouted return that names an
+       outstanding slot, or a return given in the very cycle of its read's transfer is taken as the slot's beat, and
+       the real one is then dropped. Under load a slot is outstanding for about 48 of every 64 cycles.
+     - None in release 1.1. A 6-bit ID cannot tell these returns apart, and the transfer cycle would need one more
+       register. The interface states that only returns naming a slot that is not outstanding are dropped, and that
+       a return in the transfer cycle counts as after the transfer.
+     - None can show correct data. ``test=stray`` keeps its strays off outstanding slots and off the transfer edge,
+       and reports a planned stray that breaks this as an error.
+   * - DR-19
+     - low
+     - The reorder unit's header said that a return is written if the slot is outstanding, while the outstanding bit
+       is set at issue, and both comments strung facts together.
+     - Both comments reworded in the patch.
+     - Review of the patch
+
+The review also suggested splitting issue from transfer in the Murphi message model and letting its memory send a
+return for any slot that is not outstanding. That model was not changed for release 1.1.

@@ -286,9 +286,16 @@ flushes and configuration changes the sequence of reads depends only on the requ
 memory contents.
 
 A return for a slot that is not outstanding is a protocol error. A slot is outstanding from its read's transfer
-until its beat returns. Such a return sets no arrival. If the slot holds a returned beat that has not been released
-yet, the return can overwrite it, and the samples of the request owning the slot, and the tile line or metadata entry
-built from it, are then undefined until replaced or flushed. Otherwise the return has no effect on any request.
+until its beat returns. From release 1.1 such a return is dropped. It writes no buffer entry and sets no arrival, so
+every request completes with its own data whatever returns arrive for slots that are not outstanding. A return that
+names an outstanding slot is taken as that slot's beat, and the block cannot tell a misrouted or late duplicate
+return of that kind from the real one. A return in the very cycle of its read's transfer counts as after the
+transfer.
+
+In release 1.0 a return for a slot that is not outstanding sets no arrival but still writes the slot's buffer entry.
+If the slot holds a returned beat that has not been released yet, the return overwrites it, and the samples of the
+request owning the slot, and the tile line or metadata entry built from it, are then undefined until replaced or
+flushed. A return to a slot whose read has issued but is still held in the read port is taken as that read's beat.
 
 
 Register ring
@@ -425,7 +432,9 @@ Where requests meet
    * - Order of returns
      - Free. It changes timing only.
    * - Return for a slot not outstanding
-     - Protocol error, as given in Memory reads and returns.
+     - Protocol error, dropped from release 1.1. It writes nothing and every request gets its own samples, also
+       when the slot holds a beat waiting for release or its read is held in the port. Release 1.0 wrote the
+       buffer, as given in Memory reads and returns.
    * - Core reset with traffic
      - As in Resets. Returns of the lost reads arriving up to 500 cycles after their transfer have no effect.
    * - Ring reset with traffic

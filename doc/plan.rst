@@ -137,6 +137,19 @@ owner), and the decoder has a credit for its two-beat buffer. A return is regist
 writes its slot, with the registered ``mem_rsp_id`` as the write address, and sets the arrival bit. Returns that
 arrive during a core reset and its drain window are dropped at the port register, so a stale return writes nothing.
 
+From release 1.1 a return is taken only when its slot is outstanding, which means that the slot's read has
+transferred and its beat has not returned yet. Any other return writes nothing and sets no arrival. The reorder unit
+keeps one outstanding bit per slot, set when the read issues and cleared when its beat is taken. Up to three reads
+sit between issue and transfer, in the skid buffer and the read port register, and they are always the last ones
+issued. A return is therefore taken when its slot's bit is set and the slot is not among the last ``skid_count +
+mem_req_valid`` slots before ``issue_slot``. The one qualified write enable also drives the slot decode of the arrival
+and outstanding bits. Release 1.0 set the arrival bit on the same condition without the transfer term, and wrote
+the buffer on every return, so a stray return could overwrite a beat that had arrived and was not released yet.
+
+A return that arrives in the cycle of its read's transfer is taken as that read's beat, because the transfer and the
+return are sampled at the same edge and no register records that ``mem_req_ready`` was high. A stray return in that
+one cycle is therefore not caught. Telling it apart would need one more register, and release 1.1 adds none.
+
 The decoder holds beat 0 of a compressed tile and writes the whole expanded line, all eight macros, on beat 1. A raw
 tile is written one macro per beat (beat ``k`` writes macro ``k``). The tile cache macros are single-port, so a cycle
 either reads them for a hit at the head or writes a fill. The missing request never reads back its line. It takes its
@@ -492,6 +505,9 @@ Run                   Content
 ``test=ordering``     requests meeting on one tile, one line or one slot
 ``test=random``       random requests, formats, counts and return orders
 ``test=protocol``     returns for slots not outstanding, disabled formats, format 3, ignored fields and registers
+``test=stray``        stray returns to beats that have arrived and wait behind output backpressure, to idle slots,
+                      to reads held in the port by ``mem_req_ready``, and bursts of them in mid-traffic and across
+                      flushes (from release 1.1)
 ===================== =============================================================================================
 
 The throughput run prints ``FIGURE hit_samples_per_kcycle`` (samples per 1,000 cycles of sustained hits once the
@@ -517,6 +533,15 @@ unconstrained endpoint, a constraint that matches nothing, an illegal macro or a
 from a clean checkout to GDS and runs the command and our scripts. It takes hours and runs outside CI. The design is
 signed off when one such run gives SIGNOFF PASS for ``zdec`` and ``zdec-shift`` and our scripts pass. Until then each
 miss stands in ``signoff/pending`` with its figure, and the runs and their figures are recorded in ``runs/``.
+
+Release 1.1 is a functional ECO on release 1.0's final database. Release 1.0's RTL, testbench and flow scripts stay
+as they are, so ``make`` still rebuilds its database. The RTL, model and testbench changes are patches in
+``eco/stray-return``, which ``make eco-copy`` applies to a copy in ``build/eco/stray-return``. The ECO's own stages
+synthesize the patched RTL with release 1.0's settings, take the changed logic into a copy of the final database,
+place and route it, and write the final database and GDS in ``build/zdec-1.1``. Its configuration,
+``signoff/zdec_1_1.toml``, has the same limits, a ``[frozen]`` table against release 1.0's final database and goals
+on the size of the change. ``make signoff`` runs both releases' configurations with both workloads and our scripts on
+both final databases, and CI runs the function checks on both.
 
 An area, timing or power figure in this document that names no run is the plan's estimate. The measured figures are
 in ``runs/``, each with the run that made it.
