@@ -144,7 +144,7 @@ signoff-1.1-func signoff-1.1-shift: signoff-1.1-%: eco-gds eco-copy bumps macro-
 floorplan-final-1.1 slvt-check-1.1: %-1.1: $(ECO_BUILD)/6_final.odb
 	@$(MAKE) --no-print-directory $* SIGNOFF_FINAL=$(ECO_FINAL)
 
-shift-hold-1.1-%: $(ECO_BUILD)/6_final.odb
+shift-hold-1.1-SS shift-hold-1.1-FF: shift-hold-1.1-%: $(ECO_BUILD)/6_final.odb
 	@$(MAKE) --no-print-directory shift-hold-$* SIGNOFF_FINAL=$(ECO_FINAL)
 
 # The ECO adds no register, so release 1.0's chains are the chains of release 1.1.
