@@ -81,7 +81,7 @@ $(ECO_BUILD)/reports/rerouted.txt: $(ECO_BUILD)/6_final.odb $(ECO_DIR)/rerouted.
 
 # Hand-off views of release 1.1, named apart from release 1.0's
 ECO_HANDOFF = $(BUILD)/handoff-1.1
-ECO_HANDOFF_FILES = $(foreach corner,$(HANDOFF_CORNERS),$(ECO_HANDOFF)/zdec-1.1_$(corner).lib) $(ECO_HANDOFF)/zdec-1.1.lef \
+ECO_HANDOFF_FILES = $(foreach corner,SS TT FF,$(ECO_HANDOFF)/zdec-1.1_$(corner).lib) $(ECO_HANDOFF)/zdec-1.1.lef \
   $(ECO_HANDOFF)/zdec-1.1.gds $(ECO_HANDOFF)/zdec-1.1_final.v $(ECO_HANDOFF)/zdec-1.1.spef $(ECO_HANDOFF)/constraints
 ECO_HANDOFF_OPENROAD = HANDOFF_DIR=$(abspath $(ECO_HANDOFF)) FLOW_BUILD=$(abspath $(ECO_BUILD)) \
   FLOW_SDC=$(abspath $(FLOW_BUILD)/views.sdc) $(FLOW_TIME) openroad -no_init -threads $(THREADS) -exit
@@ -159,12 +159,17 @@ chain-sim-1.1: $(ECO_BUILD)/6_final.odb $(FLOW_BUILD)/3_stitch.odb
 reset-xcheck-1.1: eco-copy
 	SOURCES=$(ECO_SRC) BUILD=$(BUILD) scripts/reset_xcheck.sh
 
+# Layout picture of the ECO's final database
+$(ECO_BUILD)/reports/6_final.png: $(FLOW_BUILD)/6_final_image.stamp $(ECO_BUILD)/6_final.odb
+	QT_QPA_PLATFORM=offscreen $(ECO_OPENROAD) flow/scripts/final_image.tcl > $(ECO_BUILD)/logs/6_final_image.log 2>&1 \
+	  || { tail -20 $(ECO_BUILD)/logs/6_final_image.log; exit 1; }
+
 .PHONY: eco-copy eco-synth eco-logic eco-timing eco-final eco-gds
 eco-copy: $(ECO_SRC)/design.json
 eco-synth: $(ECO_BUILD)/1_synth.odb
 eco-logic: $(ECO_BUILD)/5_1_logic.odb
 eco-timing: $(ECO_TIMING)
-eco-final: $(ECO_BUILD)/6_final.odb $(ECO_BUILD)/reports/rerouted.txt
+eco-final: $(ECO_BUILD)/6_final.odb $(ECO_BUILD)/reports/rerouted.txt $(ECO_BUILD)/reports/6_final.png
 eco-gds: $(ECO_BUILD)/6_final.gds
 
 endif
