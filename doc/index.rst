@@ -12,3 +12,4 @@ ZDEC is the depth-tile decompressor and sampler in front of each texture unit, h
    design_review
    model_checking
    release-1.0
+   release-1.1

@@ -152,8 +152,10 @@ Memory system
 The memory system must return every read it accepts exactly once, with its ID, within 500 ``clk`` cycles of the
 read's transfer, at most one beat a cycle. The memory side is not reset with the core, so this holds across a core
 reset too. After a core reset the block issues no read and ignores every return for a drain window of 512 cycles,
-which covers the 500-cycle bound together with the reset itself. A return that is late, duplicated or for an ID with
-no read outstanding can corrupt samples.
+which covers the 500-cycle bound together with the reset itself. From release 1.1 the block drops a return for an ID
+with no read outstanding, so it corrupts nothing. A return that is late or duplicated after its ID has been read
+again, or misrouted to an ID that is outstanding, is taken as that read's beat and corrupts samples. In release 1.0
+any return for an ID with no read outstanding could corrupt samples too.
 
 The stated fill rates (one compressed tile per 2 cycles, one raw tile per 8) assume returns at one beat per cycle and
 a round trip of at most 48 cycles from the ``mem_req`` transfer to the return. The 64 reorder slots keep those rates
@@ -294,12 +296,20 @@ power, so they are estimates. The drop maps are ``runs/images/ir_*.png`` and the
 on VSS) missed the 2.4% limit; the full M8 and M9 grid described here replaced them from r11 on. Peak current in
 shift, which the stagger is meant to lower, is not analysed.
 
+Release 1.1 signs off its functional power with one raw miss in 64 requests, the mix that drew the most on its
+database: 55.6 mW, against 50.8 mW at one in 32 and 50.7 mW at one in 16 (run r20). That is 79.4 mA per rail, and
+99.3 mA at 1.25 times the power, with a static drop of 1.68% on VDD and 1.42% on VSS. Its shift workload draws
+14.4 mW with the drop of release 1.0. These are estimates too.
+
 
 Hand-off views
 --------------
 
 ``make handoff`` builds the views in ``build/handoff/`` from the final database, together with a ``README`` that
-lists them and the commit they come from. Every Liberty file opens with a comment line that marks it as an estimate,
+lists them and the commit they come from. It builds release 1.1's views from the ECO's final database in
+``build/handoff-1.1/``, named as below with ``zdec-1.1`` in place of ``zdec`` (``zdec-1.1.lef``, ``zdec-1.1_SS.lib``
+and so on), so that the two releases cannot be mixed up. Release 1.1 keeps release 1.0's ports, pins, outline and
+power straps. Every Liberty file opens with a comment line that marks it as an estimate,
 because of the typical-only SRAM views, and the ``README`` says the same.
 
 =================== ==================================================================================================

@@ -8,20 +8,21 @@ with about 58,000 cells after synthesis and 14 SRAM macros.
 
 ![zdec from the final database of r19: the 14 SRAM macros (navy), the standard-cell rows between them (teal) and the M8 and M9 power straps as thin centre lines (orange and yellow)](runs/images/zdec_layout.png)
 
-The design is **signed off**, and **release 1.0** is declared (release note `doc/release-1.0.rst`). Run r19
-(`make signoff` from the routed timing ECO on, at commit 4efebff, record in `runs/r19-launch-registers.rst`) gave
-SIGNOFF PASS for `zdec` and `zdec-shift`, 29 checks each, and every own check passed. Setup is met in every mode and
-corner (worst +3.1 ps, func at SS, `mem_req_ready` into `u_reorder.mem_req_id[5]`), hold too (worst +0.36 ps, func
-at FF, `mem_req_ready` into `u_reorder.mem_req_addr[24]`), and so are data and clock pin slew, static IR drop (func
-1.43%, an estimate), routing, DRC, LVS, shift-mode hold by hop and inside each group, and the chain simulation on
-the final netlist. The release runs (`signoff run --release`, both workloads, at commit 3657a8d on the same
-database) gave SIGNOFF PASS too, 30 checks each, the record check among them.
+The design is **signed off**, and **release 1.1** is declared (release note `doc/release-1.1.rst`; release 1.0 in
+`doc/release-1.0.rst`). Release 1.1 drops a memory return whose ID names a slot that is not outstanding, which
+release 1.0 wrote into the reorder buffer. It is a functional ECO on release 1.0's final database: the change is a
+patch in `eco/stray-return/`, and release 1.0's RTL, bench and flow scripts are unchanged, so `make` rebuilds both.
+Run r20 (`make signoff` at commit 9ddf975, record in `runs/r20-stray-return-eco.rst`) gave SIGNOFF PASS for release
+1.0's `zdec` and `zdec-shift` (29 checks each) and for release 1.1's `zdec-1.1` and `zdec-1.1-shift` (30 checks
+each, the frozen check against release 1.0's database among them), and every own check passed on both final
+databases. The ECO adds 134 cells and moves 7 loads, and moves, resizes or removes no cell of release 1.0. In
+release 1.1 setup is met in every mode and corner (worst +2.05 ps, func at SS, `mem_req_ready` into
+`u_reorder.mem_req_id[5]`), hold too (worst +0.31 ps, func at FF, `mem_req_ready` into `u_reorder.mem_req_addr[24]`),
+and so are data and clock pin slew, static IR drop (func 1.68% at 55.6 mW, an estimate), routing, DRC, LVS,
+shift-mode hold and the chain simulation on the final netlist. The release runs (`signoff run --release` on
+`signoff/zdec_1_1.toml`, both workloads, at commit 29630d7) gave SIGNOFF PASS too, 31 checks each, the record check
+among them.
 
-Against r18, r19 took the last setup miss (-1.7 ps at SS on the write data of tile cache 6) to met. The register
-that launched it, `u_decoder.buffer_count[0]`, was the weakest scan flop driving 16 loads, which neither ECO round's
-resizer had resized; the routed ECO now gives such a register the stronger drive of its cell that its paths need, ahead of the
-setup repair (`flow/scripts/eco_launch.tcl`). The ECO's verdict also keeps a round whose classes all stay met, and a
-third round joins the chain for what a second round's route leaves (in r19 it found no miss and kept its input).
 Figures that rest on the SRAMs' typical-only views (paths at the macros, power and IR) are estimates.
 
 The specification is in `doc/` (start with `doc/plan.rst`), and the runs are recorded in `runs/`.
@@ -45,16 +46,16 @@ reason from a report, a review finding or a failing test.
 | Utilization at floorplan | 47% | 47.00% | r08 |
 | Outline | 3:2, long edges east and west | 172.10 x 259.20 um core (1.51) | r08 |
 | Placed setup at SS | within about 50 ps of 1.0 ns | met, worst slack +6.6 ps with ideal clocks | r08 |
-| SLVT share | at most 32% of cells | 2.11% (1,537 of 72,783 cells) on r19's final database | r19 |
+| SLVT share | at most 32% of cells | 2.13% (1,550 of 72,917 cells) on release 1.1's final database (2.11% on release 1.0's) | r20 |
 | Group clock trees in func | balanced | means within 12.1 ps at SS and 9.6 ps at FF on the final database | r14 |
 | Ring tree in the test modes | balanced to group 3 below the muxes | 283.4 against 288.7 ps at SS after global route | r09 |
-| Routing | global route without overflow, detailed route clean | no overflow; detailed route and the ECO rounds' routes clean (no marker, no antenna violation); sign-off DRC and LVS pass | r19 |
-| Setup in every mode, SS and FF, extracted | no violation | met in every mode at SS, TT and FF (worst +3.1 ps, func at SS, `mem_req_id[5]` from `mem_req_ready`); paths at the macros rest on their typical-only views (estimates) | r19 `signoff` |
-| Hold in every mode, SS and FF, extracted | no violation | met in every mode at SS, TT and FF (worst +0.36 ps, func at FF, `mem_req_addr[24]`; capture and shift +3.25 ps at FF) | r19 `signoff` |
-| Clock pin slew at TT | at most 60 ps | met, worst 46.0 ps | r19 `signoff` |
-| Static IR drop per rail | 2.4% at the workload's power | func 1.43% (worst rail) at 50.6 mW, shift 0.49% at 14.4 mW (estimates) | r19 `signoff` |
-| Hold in shift at each group hop | no violation | met at SS and FF at every hop between groups and inside every group (worst +3.3 ps at FF, inside group 0; table in `doc/integration.rst`) | r19 `scripts/check_shift_hold.tcl` |
-| Chain simulation | passes on the final netlist | passes on r19's final netlist (8,130 bits, no mismatch) | r19 |
+| Routing | global route without overflow, detailed route clean | no overflow; detailed route, the timing ECO rounds' and the release 1.1 ECO's routes clean (no marker, no antenna violation); sign-off DRC and LVS pass on both releases | r20 |
+| Setup in every mode, SS and FF, extracted | no violation | met in every mode at SS, TT and FF (release 1.1 worst +2.05 ps, release 1.0 +3.13 ps, func at SS, `mem_req_id[5]` from `mem_req_ready`); paths at the macros rest on their typical-only views (estimates) | r20 `signoff` |
+| Hold in every mode, SS and FF, extracted | no violation | met in every mode at SS, TT and FF (release 1.1 worst +0.31 ps, release 1.0 +0.36 ps, func at FF, `mem_req_addr[24]`; capture and shift +3.25 ps at FF) | r20 `signoff` |
+| Clock pin slew at TT | at most 60 ps | met, worst 46.0 ps in both releases | r20 `signoff` |
+| Static IR drop per rail | 2.4% at the workload's power | release 1.1: func 1.68% (worst rail) at 55.6 mW with one raw miss in 64 requests, shift 0.49% at 14.4 mW; release 1.0: func 1.43% at 50.6 mW (estimates) | r20 `signoff` |
+| Hold in shift at each group hop | no violation | met at SS and FF at every hop between groups and inside every group in both releases (worst +3.3 ps at FF, inside group 0; table in `doc/integration.rst`) | r20 `scripts/check_shift_hold.tcl` |
+| Chain simulation | passes on the final netlist | passes on both releases' final netlists (8,130 bits, no mismatch) | r20 |
 | Four-state reset simulation | no control output unknown after reset | passes | CI |
 | Coverage | 90% of lines and branches | 100% of both (in CI) | CI |
 
@@ -70,23 +71,28 @@ The project needs the installed `signoff` command (the sign-off tool; `signoff h
 
 | Command | What it does |
 |---|---|
-| `.ci/run` | the landing checks (the steps of `make ci`): bench, design rules, coverage and mutants through `signoff`, the flow through scan stitching after global placement, `signoff --early` on that database, the floorplan check, the four-state reset check, and the routed ECO's verdict on the figures of recorded routes (`tests/eco_verdict.tcl`, which fails on a copy of `eco_mend.tcl` whose reserve is 100 ps) |
+| `.ci/run` | the landing checks (the steps of `make ci`): bench, design rules, coverage and mutants through `signoff` for release 1.0 and on release 1.1's patched copy of the sources, the flow through scan stitching after global placement, `signoff --early` on that database, the floorplan check, the four-state reset check of both releases, and the routed timing ECO's verdict on the figures of recorded routes (`tests/eco_verdict.tcl`, which fails on a copy of `eco_mend.tcl` whose reserve is 100 ps) |
 | `make bench` | every bench run on the RTL in Verilator |
 | `make model` | the two Murphi models (outside CI) |
 | `make place` | synthesis through detailed placement, with the layout picture and the floorplan check |
 | `make final`, `make gds` | the clock tree, global route, the three stages after it (slow clock leaves, then hold at pins fed from data ports and between registers, then chain hops and ring crossings in shift), detailed route, the timing ECO, fill and final database, and the GDS |
 | `make eco` | the timing ECO on the routed database, three rounds in the chain to fill, each with repairs inside an incremental global route on extracted wires (`5_2_eco_place`, `5_2_eco2_place`, `5_2_eco3_place`) and then an incremental detailed route and a verdict (`5_2_eco`, `5_2_eco2`, `5_2_eco3`) that keeps the round only when no class got worse than in its input (a class that still holds 1 ps of slack does not count as worse), and a copy of its input otherwise; a round whose input has no miss keeps it as it is. Each round first drives again the slow clock nets of port registers with a narrow setup and hold window (`flow/scripts/eco_clock.tcl`) and gives a stronger drive to registers too weak for the paths that they launch (`flow/scripts/eco_launch.tcl`); the second and third, which read the previous round's extracted route, also delay the clock of registers that miss setup where their hold and the paths that they launch pay for it (`flow/scripts/eco_skew.tcl`) |
-| `make handoff` | GDS, LEF, Liberty at SS, TT and FF (one session a corner), netlist, SPEF and the mode SDC in `build/handoff/` |
-| `make signoff` | everything above from a clean checkout, then both `signoff` runs side by side and, beside them on two threads, our own checks: the floorplan check, SLVT share, shift-mode hold by hop at SS and FF, the chain simulation on the final netlist and the four-state reset check |
+| `make handoff` | GDS, LEF, Liberty at SS, TT and FF (one session a corner), netlist, SPEF and the mode SDC of release 1.0 in `build/handoff/`, and release 1.1's, named `zdec-1.1*`, in `build/handoff-1.1/` |
+| `make eco-copy` | release 1.1's sources: a copy of `rtl/`, `tb/`, `model/`, `tests/` and `design.json` in `build/eco/stray-return/` with the patches of `eco/stray-return/` applied and the bench programs written again |
+| `make eco-final`, `make eco-gds` | release 1.1's ECO on release 1.0's final database, in `build/zdec-1.1/`: synthesis of the patched copy with release 1.0's settings, the cone of the reorder buffer's write enables from that netlist (`eco/stray-return/cone.py`) placed beside its loads with every other cell locked and given global routes (`logic.tcl`), setup and hold through the new cells at that placement in every mode (`timing.tcl`), the detailed route of the changed nets (`route.tcl`), fill, release 1.0's final stage and the GDS, and the nets whose wires differ from release 1.0's (`reports/rerouted.txt`) |
+| `make signoff` | everything above from a clean checkout, then `signoff` on both releases' configurations (`signoff/zdec.toml`, `signoff/zdec_1_1.toml`), each with both workloads, release 1.0's two runs side by side and then release 1.1's, and, beside them on two threads, our own checks on both final databases: the floorplan check, SLVT share, shift-mode hold by hop at SS and FF, the chain simulation on the final netlist and the four-state reset check |
 | `make ir-maps` | drop maps per rail and workload (`runs/images/ir_*.png`) and the worst place of each (`runs/ir_worst.txt`) from the last `signoff` runs' IR files |
-| `make signoff-own` | our own checks alone on the final database, with the verdict of the last two `signoff` runs from their status files |
+| `make signoff-own` | our own checks alone on both final databases, with the verdict of the last `signoff` runs from their status files |
 
 `make signoff` ran uninterrupted for r10, from the routed database on, in 72 minutes on 12 cores (see
 `runs/r10-eco.rst`). On the machine of r18, from an empty build folder on 14 threads, the stages through global route
 took 31 minutes, detailed routing 62 minutes with a peak of 34 GB, each ECO round about 25 minutes with a peak of 33 GB,
 and the two `signoff` runs 27 minutes side by side on six cores each; r14 had taken three hours for detailed routing
 on another machine. In r19 (same machine) a third ECO round that finds no miss takes 8 minutes, and fill through
-the sign-off verdict took about 32 minutes. `build/` holds every result and is never committed. It may be a link to a folder elsewhere.
+the sign-off verdict took about 32 minutes. In r20 release 1.1's ECO took about 25 minutes on 8 to 10 threads
+(synthesis 1.3 minutes, placement of the cone 42 s, timing at placement 2 minutes a mode, detailed route 17.5
+minutes with a peak of 31 GB, fill and final stage 2 minutes), and `make signoff` with both releases 71 minutes.
+`build/` holds every result and is never committed. It may be a link to a folder elsewhere.
 
 ## Own checks
 
@@ -127,6 +133,7 @@ These judge a stage before sign-off and check nothing themselves. Each stops wit
 | `constraints/` | the flow SDC and the func, capture and shift mode SDC |
 | `flow/` | ORFS synthesis settings and our own OpenROAD stages |
 | `scripts/` | the project's own checks |
-| `signoff/` | the sign-off configuration, the locked limits and the open items (`signoff/pending`) |
+| `eco/` | release 1.1's change, as patches to the RTL and the bench and the ECO's own stages (`eco/stray-return/`) |
+| `signoff/` | the sign-off configurations of both releases, the locked limits and the open items (`signoff/pending`) |
 | `doc/` | specification, interface, integration notes, design review and model checking |
 | `runs/` | the run table, the sign-off figures (`runs/signoff.csv`, written by `signoff run --record` through `make signoff SIGNOFF_ARGS=--record`) and a record of each run that decided something |
