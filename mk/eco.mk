@@ -79,85 +79,99 @@ $(ECO_BUILD)/reports/rerouted.txt: $(ECO_BUILD)/6_final.odb $(ECO_DIR)/rerouted.
 	mv -f $@.tmp $@
 	@head -3 $@
 
-# Hand-off views of release 1.1, named apart from release 1.0's
-ECO_HANDOFF = $(BUILD)/handoff-1.1
-ECO_HANDOFF_FILES = $(foreach corner,SS TT FF,$(ECO_HANDOFF)/zdec-1.1_$(corner).lib) $(ECO_HANDOFF)/zdec-1.1.lef \
-  $(ECO_HANDOFF)/zdec-1.1.gds $(ECO_HANDOFF)/zdec-1.1_final.v $(ECO_HANDOFF)/zdec-1.1.spef $(ECO_HANDOFF)/constraints
-ECO_HANDOFF_OPENROAD = HANDOFF_DIR=$(abspath $(ECO_HANDOFF)) FLOW_BUILD=$(abspath $(ECO_BUILD)) \
+# Hand-off views of a later release, named apart from release 1.0's
+# $(1): release, $(2): build folder, $(3): hand-off folder, $(4): what the release changes
+define release_handoff
+$(1)_HANDOFF_FILES = $(foreach corner,SS TT FF,$(3)/zdec-$(1)_$(corner).lib) $(3)/zdec-$(1).lef $(3)/zdec-$(1).gds \
+  $(3)/zdec-$(1)_final.v $(3)/zdec-$(1).spef $(3)/constraints
+$(1)_HANDOFF_OPENROAD = HANDOFF_DIR=$(abspath $(3)) FLOW_BUILD=$(abspath $(2)) \
   FLOW_SDC=$(abspath $(FLOW_BUILD)/views.sdc) $(FLOW_TIME) openroad -no_init -threads $(THREADS) -exit
 
-$(ECO_HANDOFF)/zdec-1.1_%.lib: $(FLOW_BUILD)/views.stamp $(ECO_BUILD)/6_final.odb $(FLOW_BUILD)/views.sdc
-	@mkdir -p $(ECO_HANDOFF)
-	HANDOFF_VIEW=$* $(ECO_HANDOFF_OPENROAD) flow/scripts/handoff.tcl > $(ECO_BUILD)/logs/handoff_$*.log 2>&1 \
-	  || { tail -40 $(ECO_BUILD)/logs/handoff_$*.log; exit 1; }
-	mv -f $(ECO_HANDOFF)/zdec_$*.lib $@
+$(3)/zdec-$(1)_%.lib: $(FLOW_BUILD)/views.stamp $(2)/6_final.odb $(FLOW_BUILD)/views.sdc
+	@mkdir -p $(3)
+	HANDOFF_VIEW=$$* $$($(1)_HANDOFF_OPENROAD) flow/scripts/handoff.tcl > $(2)/logs/handoff_$$*.log 2>&1 \
+	  || { tail -40 $(2)/logs/handoff_$$*.log; exit 1; }
+	mv -f $(3)/zdec_$$*.lib $$@
 
-$(ECO_HANDOFF)/zdec-1.1.lef: $(FLOW_BUILD)/views.stamp $(ECO_BUILD)/6_final.odb
-	@mkdir -p $(ECO_HANDOFF)
-	HANDOFF_VIEW=abstract $(ECO_HANDOFF_OPENROAD) flow/scripts/handoff.tcl > $(ECO_BUILD)/logs/handoff_abstract.log 2>&1 \
-	  || { tail -40 $(ECO_BUILD)/logs/handoff_abstract.log; exit 1; }
-	mv -f $(ECO_HANDOFF)/zdec.lef $@
+$(3)/zdec-$(1).lef: $(FLOW_BUILD)/views.stamp $(2)/6_final.odb
+	@mkdir -p $(3)
+	HANDOFF_VIEW=abstract $$($(1)_HANDOFF_OPENROAD) flow/scripts/handoff.tcl > $(2)/logs/handoff_abstract.log 2>&1 \
+	  || { tail -40 $(2)/logs/handoff_abstract.log; exit 1; }
+	mv -f $(3)/zdec.lef $$@
 
-$(ECO_HANDOFF)/zdec-1.1.gds: $(ECO_BUILD)/6_final.gds
-	@mkdir -p $(ECO_HANDOFF)
-	cp $< $@
+$(3)/zdec-$(1).gds: $(2)/6_final.gds
+	@mkdir -p $(3)
+	cp $$< $$@
 
-$(ECO_HANDOFF)/zdec-1.1_final.v: $(ECO_BUILD)/6_final.odb
-	@mkdir -p $(ECO_HANDOFF)
-	cp $(ECO_BUILD)/6_final.v $@
+$(3)/zdec-$(1)_final.v: $(2)/6_final.odb
+	@mkdir -p $(3)
+	cp $(2)/6_final.v $$@
 
-$(ECO_HANDOFF)/zdec-1.1.spef: $(ECO_BUILD)/6_final.odb
-	@mkdir -p $(ECO_HANDOFF)
-	cp $(ECO_BUILD)/6_final.spef $@
+$(3)/zdec-$(1).spef: $(2)/6_final.odb
+	@mkdir -p $(3)
+	cp $(2)/6_final.spef $$@
 
-$(ECO_HANDOFF)/constraints: $(wildcard constraints/*.sdc)
-	@mkdir -p $@
-	cp $^ $@/
-	touch $@
+$(3)/constraints: $(wildcard constraints/*.sdc)
+	@mkdir -p $$@
+	cp $$^ $$@/
+	touch $$@
 
-$(ECO_HANDOFF)/README: $(ECO_HANDOFF_FILES)
+$(3)/README: $$($(1)_HANDOFF_FILES)
 	printf '%s\n' \
-	  'ZDEC release 1.1 hand-off views, built by make handoff from $(abspath $(ECO_BUILD))/6_final.odb at commit $(shell git describe --always --dirty).' \
-	  'Release 1.1 is the ECO of eco/stray-return on release 1.0, whose views are in $(abspath $(HANDOFF)). Ports, pins,' \
-	  'outline and clock trees are release 1.0'"'"'s. The files are named as release 1.0'"'"'s with zdec-1.1 in place of zdec.' \
+	  'ZDEC release $(1) hand-off views, built by make handoff from $(abspath $(2))/6_final.odb at commit $$(shell git describe --always --dirty).' \
+	  'Release $(1) is $(4). Ports, pins,' \
+	  'outline and clock trees are release 1.0'"'"'s, whose views are in $(abspath $(HANDOFF)). The files are named as' \
+	  'release 1.0'"'"'s with zdec-$(1) in place of zdec.' \
 	  '' \
 	  'Estimate. The 14 SRAM macros have typical-only Liberty views, which every corner reads, so the Liberty views' \
 	  'and every timing figure on a path through a macro are estimates.' \
-	  > $@
+	  > $$@
+
+.PHONY: handoff-$(1)
+handoff-$(1): $$($(1)_HANDOFF_FILES) $(3)/README
+handoff: handoff-$(1)
+endef
+
+ECO_HANDOFF = $(BUILD)/handoff-1.1
+$(eval $(call release_handoff,1.1,$(ECO_BUILD),$(ECO_HANDOFF),the ECO of eco/stray-return on release 1.0))
 
 .PHONY: eco-handoff
-eco-handoff: $(ECO_HANDOFF_FILES) $(ECO_HANDOFF)/README
-handoff: eco-handoff
+eco-handoff: handoff-1.1
 
-# Sign-off of release 1.1: the sign-off command in both workloads, and our own checks on its final database
-ECO_FINAL = $(abspath $(ECO_BUILD))/6_final
-ECO_SIGNOFF_STEPS = signoff-1.1-func signoff-1.1-shift floorplan-final-1.1 slvt-check-1.1 shift-hold-1.1-SS \
-  shift-hold-1.1-FF chain-sim-1.1 reset-xcheck-1.1
-ECO_SIM_BUILD = $(ECO_BUILD)/chain_sim/6_final
+# Sign-off of a later release: the sign-off command in both workloads, and our own checks on its final database.
+# The releases add no register, so release 1.0's chains are theirs.
+# $(1): release, $(2): build folder, $(3): configuration, $(4): prerequisites of the sign-off runs
+define release_signoff
+$(1)_SIGNOFF_STEPS = signoff-$(1)-func signoff-$(1)-shift floorplan-final-$(1) slvt-check-$(1) shift-hold-$(1)-SS \
+  shift-hold-$(1)-FF chain-sim-$(1) reset-xcheck-$(1)
+$(1)_SIM_BUILD = $(2)/chain_sim/6_final
 
-.PHONY: $(ECO_SIGNOFF_STEPS)
+.PHONY: $$($(1)_SIGNOFF_STEPS)
 
-signoff-1.1-func signoff-1.1-shift: signoff-1.1-%: eco-gds eco-copy bumps macro-power-views
-	signoff run signoff/zdec_1_1.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) $(if $(filter shift,$*),-D workload=shift -D suffix=-shift) \
-	  | awk '{ print } END { exit $$0 !~ /^SIGNOFF PASS/ }'
+signoff-$(1)-func signoff-$(1)-shift: signoff-$(1)-%: $(4) eco-copy bumps macro-power-views
+	signoff run $(3) -j $$(SIGNOFF_CORES) $$(SIGNOFF_ARGS) $$(if $$(filter shift,$$*),-D workload=shift -D suffix=-shift) \
+	  | awk '{ print } END { exit $$$$0 !~ /^SIGNOFF PASS/ }'
 
-floorplan-final-1.1 slvt-check-1.1: %-1.1: $(ECO_BUILD)/6_final.odb
-	@$(MAKE) --no-print-directory $* SIGNOFF_FINAL=$(ECO_FINAL)
+floorplan-final-$(1) slvt-check-$(1): %-$(1): $(2)/6_final.odb
+	@$$(MAKE) --no-print-directory $$* SIGNOFF_FINAL=$(abspath $(2))/6_final
 
-shift-hold-1.1-SS shift-hold-1.1-FF: shift-hold-1.1-%: $(ECO_BUILD)/6_final.odb
-	@$(MAKE) --no-print-directory shift-hold-$* SIGNOFF_FINAL=$(ECO_FINAL)
+shift-hold-$(1)-SS shift-hold-$(1)-FF: shift-hold-$(1)-%: $(2)/6_final.odb
+	@$$(MAKE) --no-print-directory shift-hold-$$* SIGNOFF_FINAL=$(abspath $(2))/6_final
 
-# The ECO adds no register, so release 1.0's chains are the chains of release 1.1.
-chain-sim-1.1: $(ECO_BUILD)/6_final.odb $(FLOW_BUILD)/3_stitch.odb
-	@mkdir -p $(ECO_SIM_BUILD)
-	SCAN_DB=$(ECO_FINAL).odb SCAN_NETLIST=$(abspath $(ECO_SIM_BUILD))/zdec.v \
-	  openroad -no_init -threads $(THREADS) -exit scripts/scan_netlist.tcl > $(ECO_SIM_BUILD)/netlist.log 2>&1 \
-	  || { tail -20 $(ECO_SIM_BUILD)/netlist.log; exit 1; }
-	python3 scripts/chain_sim.py --netlist $(ECO_SIM_BUILD)/zdec.v --chains $(FLOW_BUILD)/reports/chains.txt \
-	  --work $(ECO_SIM_BUILD) --seed $(SCAN_SIM_SEED)
+chain-sim-$(1): $(2)/6_final.odb $(FLOW_BUILD)/3_stitch.odb
+	@mkdir -p $$($(1)_SIM_BUILD)
+	SCAN_DB=$(abspath $(2))/6_final.odb SCAN_NETLIST=$$(abspath $$($(1)_SIM_BUILD))/zdec.v \
+	  openroad -no_init -threads $$(THREADS) -exit scripts/scan_netlist.tcl > $$($(1)_SIM_BUILD)/netlist.log 2>&1 \
+	  || { tail -20 $$($(1)_SIM_BUILD)/netlist.log; exit 1; }
+	python3 scripts/chain_sim.py --netlist $$($(1)_SIM_BUILD)/zdec.v --chains $(FLOW_BUILD)/reports/chains.txt \
+	  --work $$($(1)_SIM_BUILD) --seed $$(SCAN_SIM_SEED)
 
-reset-xcheck-1.1: eco-copy
+reset-xcheck-$(1): eco-copy
 	SOURCES=$(ECO_SRC) BUILD=$(BUILD) scripts/reset_xcheck.sh
+endef
+
+$(eval $(call release_signoff,1.1,$(ECO_BUILD),signoff/zdec_1_1.toml,eco-gds))
+ECO_SIGNOFF_STEPS = $(1.1_SIGNOFF_STEPS)
 
 # Layout picture of the ECO's final database
 $(ECO_BUILD)/reports/6_final.png: $(FLOW_BUILD)/6_final_image.stamp $(ECO_BUILD)/6_final.odb
