@@ -19,3 +19,4 @@ r17,3533c79,sign-off with the port clock nets driven again in the routed ECO (zd
 r18,f066f37,sign-off with the ECO in two rounds (zdec and zdec-shift),-0.001681,-0.001681,0.00055 (func FF),0,0 (router and both ECO routes); signoff drc passed,9226.52,,both OPEN on one item: setup -1.7 ps at SS on the write data of tile cache 6 from u_decoder.buffer_count[0]; hold met in every mode and corner; slew passes; IR and clock pin slew pass; chain simulation and shift hold pass; the rebuild from an empty build at b82d8a2 gave r17 digit for digit
 r19,4efebff,sign-off with launching registers resized in the ECO and a third ECO round (zdec and zdec-shift),0.003129,0,0.000363 (func FF),0,0 (router and the ECO routes); signoff drc passed,9226.03,,both SIGNOFF PASS (29 checks); setup met in every mode and corner (worst +3.1 ps func SS); hold met (worst +0.36 ps func FF); slew and clock pin slew pass; IR 1.43% func (estimate); chain simulation; shift hold and reset check pass
 r20,9ddf975,release 1.1: functional ECO on release 1.0's final database and sign-off of both releases (zdec zdec-shift zdec-1.1 zdec-1.1-shift),0.002052,0,0.00031 (func FF),0,0 (ECO route); signoff drc passed,9239.11,72917,all four SIGNOFF PASS; ECO added 134 cells and moved 7 loads with no cell of release 1.0 moved or resized; frozen 12 of 12; equiv passed; setup at placement +58.8 ps func SS and hold +15.0 ps FF through the new cells; 240 nets rerouted of which 26 moved by the router; power 55.6 mW at one raw miss in 64; IR 1.68% (estimate)
+r21,03d9802,analysis: shift current profile on release 1.1's final database at TT (make shift-current),,,,,,,,staggered shift peak 91.3 mA VDD and 144.8 mA VSS against 175.2 and 200.7 mA with aligned edges (0.52 and 0.72); capture 161.2 mA and functional 280.2 mA VDD with SRAM estimates; peak-bin drop 5.27% and 9.46% staggered against 10.88% and 12.39% aligned (static upper bound)
