@@ -293,13 +293,46 @@ supply of the analysis, and a mean per bump divides them by the bumps of the rai
 ``signoff`` runs of r19 on its final database, and rest on the SRAMs' typical-only views and the requirements' SRAM
 power, so they are estimates. The drop maps are ``runs/images/ir_*.png`` and the worst places ``runs/ir_worst.txt``
 (``make ir-maps``). Run r10 had M8 and M9 straps only under the bumps, and its functional drop (3.84% on VDD, 4.12%
-on VSS) missed the 2.4% limit; the full M8 and M9 grid described here replaced them from r11 on. Peak current in
-shift, which the stagger is meant to lower, is not analysed.
+on VSS) missed the 2.4% limit; the full M8 and M9 grid described here replaced them from r11 on.
 
 Release 1.1 signs off its functional power with one raw miss in 64 requests, the mix that drew the most on its
 database: 55.6 mW, against 50.8 mW at one in 32 and 50.7 mW at one in 16 (run r20). That is 79.4 mA per rail, and
 99.3 mA at 1.25 times the power, with a static drop of 1.68% on VDD and 1.42% on VSS. Its shift workload draws
 14.4 mW with the drop of release 1.0. These are estimates too.
+
+Peak current
+~~~~~~~~~~~~
+
+Run r21 measured the current of each rail against time on release 1.1's final database at TT, in 10 ps bins
+(``make shift-current``, method and limits in ``runs/r21-shift-current.rst``). Zero-delay toggles of the final
+netlist in Verilator are placed in time by OpenSTA arrivals with the extracted parasitics, and each toggle draws its
+net's charge and its Liberty arc energy. A rising net draws from VDD and a falling one returns into VSS, so the two
+rails peak at different times. Glitches are not counted, and neither the on-die capacitance nor the package smooths
+the figures. The peak-bin drop feeds every cell's current in the peak bin into our static solver with the bump
+feed points above, so it is an upper bound and not a limit check.
+
+=============================== ================= ================= ================= =================
+Figure (r21, TT)                Shift, staggered  Shift, aligned    Capture cycle     Functional
+=============================== ================= ================= ================= =================
+Peak current VDD                91.3 mA           175.2 mA          161.2 mA          280.2 mA
+Peak current VSS                144.8 mA          200.7 mA          153.5 mA          277.7 mA
+Peak bin VDD, VSS               1.84, 2.90 ns     0.39, 2.91 ns     0.57, 0.57 ns     0.43, 0.51 ns
+Mean current VDD                14.8 mA           14.5 mA           8.6 mA            44.9 mA
+Peak over mean VDD, VSS         6.2, 9.8          12.1, 13.8        18.7, 17.3        6.2, 6.2
+Peak without SRAM, VDD          91.3 mA           175.2 mA          90.0 mA           155.6 mA
+Peak-bin drop VDD, VSS          5.27%, 9.46%      10.88%, 12.39%    not run           not run
+Static drop VDD, VSS (r20)      0.49%, 0.46%                                          1.68%, 1.42%
+=============================== ================= ================= ================= =================
+
+The shift bins count from group 0's edge, the capture bins from the pulsed group's edge (group 0, the worst of the
+four groups), and the functional bins from the last ``clk`` edge. The capture and functional peaks include the
+specification's SRAM power, spread over each access, so they are estimates, and the row without SRAM shows how much
+of each peak is logic (in capture, group 1's cycle without SRAM access draws the most, 90.0 mA). With the stagger the VDD peak is 0.52 of the aligned one and the VSS peak 0.72, not the
+quarter that four balanced groups would give. Each group's rising edge draws its charge within 0.26 to 0.83 ns, so
+the windows do not overlap, but the groups are unbalanced: groups 0 and 1 draw 21.2 and 24.3 pC of VDD charge at
+their edges, groups 2 and 3 about 7.5 pC each. The staggered VDD peak is group 1's alone. On VSS, each group's
+falling edge comes a half period after its rising edge and so lands on the rising edge of the group two places on,
+and the narrow discharge of group 0's clock tree and clock pins gives 110 mA of the 145 mA staggered peak.
 
 
 Hand-off views
@@ -350,9 +383,10 @@ and the protocol in Test modes. The files source ``/opt/signoff/sdc.tcl`` from t
 places each port budget at the mean clock arrival of the port registers, so they are read in a session that holds
 the block's layout and parasitics.
 
-The block's shift-mode IR drop and shift-mode hold results are not among the views. They come from ``signoff run
-signoff/zdec.toml -D workload=shift -D suffix=-shift`` and from ``scripts/check_shift_hold.tcl`` in ``make signoff``,
-and each run's figures are recorded in ``runs/``.
+The block's shift-mode IR drop, shift-mode hold results and shift-mode current profile are not among the views.
+They come from ``signoff run signoff/zdec.toml -D workload=shift -D suffix=-shift``, from
+``scripts/check_shift_hold.tcl`` in ``make signoff`` and from ``make shift-current`` (run r21, figures in Bumps and
+power feed, section Peak current), and each run's figures are recorded in ``runs/``.
 
 Shift-mode hold of run r19, on its final database with its extracted parasitics (``scripts/check_shift_hold.tcl``
 at SS and FF): the worst hold slack over every endpoint between the scan clocks of a pair of groups, chain hops (a

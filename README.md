@@ -55,6 +55,7 @@ reason from a report, a review finding or a failing test.
 | Clock pin slew at TT | at most 60 ps | met, worst 46.0 ps in both releases | r20 `signoff` |
 | Static IR drop per rail | 2.4% at the workload's power | release 1.1: func 1.68% (worst rail) at 55.6 mW with one raw miss in 64 requests, shift 0.49% at 14.4 mW; release 1.0: func 1.43% at 50.6 mW (estimates) | r20 `signoff` |
 | Hold in shift at each group hop | no violation | met at SS and FF at every hop between groups and inside every group in both releases (worst +3.3 ps at FF, inside group 0; table in `doc/integration.rst`) | r20 `scripts/check_shift_hold.tcl` |
+| Shift current profile | analysis, no limit | release 1.1 at TT: staggered shift peaks 91.3 mA on VDD and 144.8 mA on VSS against 175.2 and 200.7 mA with aligned edges; peak-bin drop 5.27% and 9.46% against 10.88% and 12.39% (static upper bound) | r21 `make shift-current` |
 | Chain simulation | passes on the final netlist | passes on both releases' final netlists (8,130 bits, no mismatch) | r20 |
 | Four-state reset simulation | no control output unknown after reset | passes | CI |
 | Coverage | 90% of lines and branches | 100% of both (in CI) | CI |
@@ -81,6 +82,7 @@ The project needs the installed `signoff` command (the sign-off tool; `signoff h
 | `make eco-copy` | release 1.1's sources: a copy of `rtl/`, `tb/`, `model/`, `tests/` and `design.json` in `build/eco/stray-return/` with the patches of `eco/stray-return/` applied and the bench programs written again |
 | `make eco-final`, `make eco-gds` | release 1.1's ECO on release 1.0's final database, in `build/zdec-1.1/`: synthesis of the patched copy with release 1.0's settings, the cone of the reorder buffer's write enables from that netlist (`eco/stray-return/cone.py`) placed beside its loads with every other cell locked and given global routes (`logic.tcl`), setup and hold through the new cells at that placement in every mode (`timing.tcl`), the detailed route of the changed nets (`route.tcl`), fill, release 1.0's final stage and the GDS, and the nets whose wires differ from release 1.0's (`reports/rerouted.txt`) |
 | `make signoff` | everything above from a clean checkout, then `signoff` on both releases' configurations (`signoff/zdec.toml`, `signoff/zdec_1_1.toml`), each with both workloads, release 1.0's two runs side by side and then release 1.1's, and, beside them on two threads, our own checks on both final databases: the floorplan check, SLVT share, shift-mode hold by hop at SS and FF, the chain simulation on the final netlist and the four-state reset check |
+| `make shift-current` | the current profile of release 1.1 in shift (staggered and aligned), capture and a functional stretch, with the peak-bin drop, in `build/shift-current/` (about 22 minutes on 4 threads) |
 | `make ir-maps` | drop maps per rail and workload (`runs/images/ir_*.png`) and the worst place of each (`runs/ir_worst.txt`) from the last `signoff` runs' IR files |
 | `make signoff-own` | our own checks alone on both final databases, with the verdict of the last `signoff` runs from their status files |
 
@@ -122,6 +124,8 @@ These judge a stage before sign-off and check nothing themselves. Each stops wit
 | `scripts/ir_estimate.tcl` | static drop of one rail on a placed or routed database, with the cell powers of an earlier `signoff` run and the feed points of `signoff/zdec_bumps.toml` |
 | `scripts/ir_layers.py` | the drop of a `signoff` IR run split by layer, at the worst cell and at a cell under a bump, from the analysis's own segment currents |
 | `scripts/ir_map.py` | a drop map and the worst place of one rail from a `signoff` IR run |
+| `scripts/shift_current.py` | current per rail against time in 10 ps bins from zero-delay toggles of the final netlist (harness `tests/zdec_current_tb.sv`, bench wrapper `tests/zdec_current_workload.sv`), the charge after each group's edge, and each cell's current in the peak bins for `scripts/ir_estimate.tcl` (`make shift-current`, r21) |
+| `scripts/shift_current_timing.tcl` | arrivals and slews of every pin at TT in one mode, for `scripts/shift_current.py` |
 
 ## Layout of the repository
 
