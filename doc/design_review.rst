@@ -190,3 +190,83 @@ bursts, and across ID wrap-around, a full ring and scan.
 
 The review also suggested splitting issue from transfer in the Murphi message model and letting its memory send a
 return for any slot that is not outstanding. That model was not changed for release 1.1.
+
+Release 1.2
+-----------
+
+The threshold-voltage swap of release 1.2 was reviewed with the requirements, the plan, the integration notes and
+the swap's scripts only. The review worked cells critical only in capture or shift, cells driving macro pins, port
+paths, clock gate enables, cells on both near-critical and slack-rich paths, hold at both ends of a path, slew
+merging, the clock pins of swapped registers, and the corners that the rule times. It ran nothing, so its numbers are
+worked examples. The fixes below are for the next build of release 1.2; run r23 was made before them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 33 31 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covering test or run
+   * - DR-20
+     - high
+     - An endpoint below the allowance in release 1.1 gets a floor below zero. With +0.3 ps of setup the floor is
+       0.3 - 0.5 = -0.2 ps, so a clock edge pulled 0.4 ps earlier by swapped neighbours passes the swap and its guard
+       and fails sign-off. Hold has the same gap with its 0.1 ps allowance.
+     - Open. No floor may go below the measured separation (0.42 ps setup, 0.22 ps hold), or below release 1.1's
+       own slack where that was lower.
+     - In r23 the worst setup is +2.39 ps and hold +1.22 ps at FF in func, so no endpoint came near zero; sign-off
+       of r23
+   * - DR-21
+     - high
+     - Slew and capacitance are not in the rule. A swapped driver of an SRAM input or of the ``scan_en`` tree, which
+       is constant in every mode's timing, can raise a slew past its limit.
+     - Open in the stage. The guard is to fail on any slew or capacitance violation that release 1.1 did not have.
+     - The electrical check of ``signoff`` on release 1.2 (r23)
+   * - DR-22
+     - high
+     - The flops of the ``zdec_sync`` synchronizers are swapped with the rest. A higher threshold resolves
+       metastability more slowly at 0.63 V, and no MTBF is given for either flavour.
+     - Open. The next build keeps the synchronizer flops' masters.
+     - A guard check that no synchronizer flop changed master
+   * - DR-23
+     - medium
+     - The 20 ps macro margin is applied to each endpoint's worst path only. An endpoint fed by a macro at 40 ps and
+       by a register at 30 ps can end with the macro path at 15 ps while its worst path, from the register, keeps
+       its 10 ps.
+     - Open. Time the worst path from a macro to each such endpoint separately.
+     - Guard report of each endpoint's worst macro path
+   * - DR-24
+     - medium
+     - Repair stops when the endpoint is back above its floor, which can leave swapped cells on a second path into
+       it below the 10 ps cell margin. The guard would then fail.
+     - Open in the swap. The guard's cell margin check caught none in r23 (least slack of a swapped cell 10.04 ps in
+       func).
+     - Guard in func (r23)
+   * - DR-25
+     - medium
+     - The last func pass can undo swaps after capture and shift have checked the list, and nothing times those modes
+       again before the final database.
+     - The guard times all three modes on the extracted final database and fails on any floor. In r23 the last func
+       pass undid nothing. Repeating the modes until a pass undoes nothing is open.
+     - Guard in capture and shift (r23)
+   * - DR-26
+     - low
+     - Swapped registers on a clock net above the leaf, such as a port register's own buffer, can move the clock of a
+       register on another net, and the reference register's protection covers only its leaf net.
+     - Open. Take the neighbours from every net of the clock path below the mux.
+     - None yet
+   * - DR-27
+     - low
+     - The fixed recovery of 0.3 of a cell's delay, the whole-tier undo of side drivers and leaf registers, and never
+       trying an undone cell again cost leakage.
+     - None needed for timing. r23 undid 5,614 swaps in its last batch.
+     - r23 swap log
+   * - DR-28
+     - low
+     - The plan said clock gate fan-in is kept, while only the fan-in of the clock muxes is (an ICG's output has arcs
+       from its clock input alone). The macro margin was also given a hold reason, and the test modes' allowance
+       rests on a separation measured in func only.
+     - Plan corrected, and the separation measured in every mode (r23).
+     - ``scripts/timing_separation.py`` on each mode's table

@@ -543,6 +543,11 @@ place and route it, and write the final database and GDS in ``build/zdec-1.1``. 
 on the size of the change. ``make signoff`` runs both releases' configurations with both workloads and our scripts on
 both final databases, and CI runs the function checks on both.
 
+Release 1.2 recovers leakage from release 1.1's final database by giving logic cells a higher threshold voltage.
+In ASAP7 the RVT, LVT and SLVT masters of a cell share its footprint and pins, so the swap moves no cell and no wire,
+and only the masters and the GDS change. At SS and 100 C an LVT cell leaks six to seven times its RVT twin, and most
+paths have far more setup slack than the swap costs. The swap is described under `Threshold-voltage swap`_ below.
+
 An area, timing or power figure in this document that names no run is the plan's estimate. The measured figures are
 in ``runs/``, each with the run that made it.
 
@@ -579,3 +584,62 @@ size, so it counts them as survivors.
    * - ``cache_read`` stuck at 1 in the enable of tile cache macro 3 (``zdec``)
      - The macro also reads in cycles without a head read. The sample unit takes cache data only in the cycle after a
        head read, so the extra reads change power only.
+
+Threshold-voltage swap
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 swaps logic cells of release 1.1's final database to RVT, and SLVT cells that can't take RVT to LVT
+(``eco/vt-swap/swap.tcl``). A cell is swapped only where every path through it keeps a setup margin at SS in every
+mode and no hold endpoint gets worse than its floor at SS, TT and FF. The rule and its floors are in
+``eco/vt-swap/rules.tcl``, which the swap and its guard share.
+
+These cells keep their masters:
+
+- the clock network from the clock ports to the register and macro clock pins: tree buffers and inverters, clock
+  gates, the group clock muxes and the timing ECO's clock buffers, so that insertion delay and skew stay release
+  1.1's;
+- the cells that drive the other inputs of the clock network's muxes and AND gates, because the timer takes the worst
+  slew of all arcs into a pin, and a slower select would slow the clock edge behind it (a clock gate cell's output
+  has arcs from its clock input only, so its enable logic is swapped like any other);
+- the registers on the clock leaf net of the register from which each mode's port budgets are counted (the reference
+  pin of ``at_mean_arrival``), so that the budgets keep their origin;
+- the macros, fillers and taps.
+
+The registers are swapped. An RVT register's clock pin has about 3% less capacitance than an LVT one's, so a leaf net
+whose registers are swapped gets its edge a fraction of a ps earlier. The swap's repair counts those registers as
+part of each path they clock, and the frozen check holds the tree's cells and places to release 1.1's.
+
+The swap runs in func first, in batches of cells whose slack is at least 300, 150, 80, 50, 30, 20 and 10 ps, timing
+again after each batch. An endpoint that falls below its floor gets swaps undone on its worst path, the latest batch's
+first and the slowest cell first, then the drivers of the path cells' other inputs and the registers on its clock leaf
+nets, until it is back above. A cell whose swap was undone is not tried again. Capture and then shift take the list,
+undo what breaks their own floors, and func checks the result once more and writes the database. Release 1.0's final
+stage then extracts it, and the guard (``eco/vt-swap/guard.tcl``) holds the extracted result to release 1.1's timing
+in every mode: each changed cell must be a higher threshold of the same cell off the clock network, each swapped cell
+must keep the margin, and each endpoint its floor.
+
+The floors follow from what separates the stage's own timing from sign-off's. Both read the same mode SDCs, with their
+5% derates on cells and nets and 10% on the macros, and the same Liberty views. Sign-off extracts the layout again
+with the kit's via resistances, and on release 1.1's final database its parasitics gave the same slack at every
+endpoint as the flow's own extraction in our session. What differs is the rest of sign-off's set-up: in func its endpoint
+slacks lie within 0.42 ps of ours in setup at SS and within 0.22 ps in hold at FF over all 19,498 and 19,348
+endpoints (``scripts/timing_separation.py``, r23). In the test modes the two differ more, by up to 2.6 ps in capture
+setup and 3.5 ps in capture hold at FF, and by up to 12.1 ps in shift setup and 6.3 ps in shift hold at FF, where our
+timing holds the scan flops' SE pins in place of ``scan_en``. Those modes have hundreds of ps of setup slack, and the
+swap only adds hold there, so sign-off's own run on the result decides them.
+
+=============================== ========= =========================================================================
+Floor                           Value     Reason
+=============================== ========= =========================================================================
+setup margin of a swapped path  10 ps     twenty times the 0.42 ps separation, so that no swapped path comes near
+                                          the critical ones; about 1% of the period
+paths from or to a macro        20 ps     the macros' views are typical-only, and the SDC's 10% derate covers their
+                                          delays but not their setup checks
+test modes' setup               1.1 less  capture and shift have 331 and 134 ps at worst, so their worst slack may
+                                0.5 ps    move by no more than half of the 1 ps that release 1.2 allows
+setup endpoints already below   1.1 less  release 1.1's critical paths keep their slack within half a ps, the share of
+the margin                      0.5 ps    slew and clock shifts from swapped neighbours
+hold                            5 ps, or  hold gains where a path slows, but an RVT register holds its input a little
+                                1.1 less  longer, and a lighter load speeds its driver; 0.1 ps is half the
+                                0.1 ps    separation in hold
+=============================== ========= =========================================================================

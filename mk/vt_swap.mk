@@ -40,10 +40,21 @@ endef
 $(eval $(call vt_step,swap_func,func,,VT_GREEDY=1))
 $(eval $(call vt_step,swap_capture,capture,$(VT_BUILD)/swap_func.txt,))
 $(eval $(call vt_step,swap_shift,shift,$(VT_BUILD)/swap_capture.txt,))
-$(eval $(call vt_step,swap,func,$(VT_BUILD)/swap_shift.txt,VT_DB=$(abspath $(VT_BUILD))/5_3_fill.odb))
+$(eval $(call vt_step,swap,func,$(VT_BUILD)/swap_shift.txt,VT_DB=$(abspath $(VT_BUILD))/5_2_swap.odb))
+$(VT_BUILD)/5_2_swap.odb: $(VT_BUILD)/swap.txt
 
-# Release 1.0's final stage reads 5_3_fill.odb, so the swapped database takes that name.
-$(VT_BUILD)/5_3_fill.odb: $(VT_BUILD)/swap.txt
+# Slew repair, which undoes swaps whose drive is too weak for their nets. Release 1.0's final stage reads
+# 5_3_fill.odb, so the repaired database takes that name.
+$(VT_BUILD)/slew.stamp: FORCE $(VT_BUILD)/lib_files.txt
+	$(call flow_stamp,$(VT_DIR)/slew.tcl $(VT_INPUTS),$(shell openroad -version))
+
+$(VT_BUILD)/swaps.txt: $(VT_BUILD)/slew.stamp $(VT_BUILD)/5_2_swap.odb
+	VT_START=$(abspath $(VT_BUILD))/5_2_swap.odb VT_SWAPS=$(abspath $(VT_BUILD))/swap.txt VT_OUT=$(abspath $@) \
+	  VT_DB=$(abspath $(VT_BUILD))/5_3_fill.odb $(VT_OPENROAD) $(VT_DIR)/slew.tcl > $(VT_BUILD)/logs/slew.log 2>&1 \
+	  || { tail -20 $(VT_BUILD)/logs/slew.log; exit 1; }
+	@grep -E '^slew round|swaps undone for slew' $(VT_BUILD)/logs/slew.log
+
+$(VT_BUILD)/5_3_fill.odb: $(VT_BUILD)/swaps.txt
 
 $(VT_BUILD)/6_final.stamp: FORCE
 	$(call flow_stamp,flow/scripts/final.tcl $(FLOW_COMMON) flow/scripts/clocked.tcl $(FLOW_SDC) flow/scripts/test_ports.tcl,$(shell openroad -version))

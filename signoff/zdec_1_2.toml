@@ -29,7 +29,7 @@ layers = ["V0", "M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6"
 reason = "The swap gives logic cells the RVT or LVT master of the same cell, which has the same footprint and pins, so only cell masters change and the logic check counts them as resized."
 
 # No cell is added, removed or moved and no net is rerouted. The swap changes at most the cells of its list, 57,435
-# in build/zdec-1.2/swap.txt (run r23).
+# before the slew repair, in build/zdec-1.2/swap.txt (run r23); the final list is build/zdec-1.2/swaps.txt.
 [[goal]]
 figure = "cells_added"
 max = 0

@@ -134,10 +134,22 @@ dict for { name slack } [cell_slacks [dict create {*}[concat {*}[lmap name $swap
   }
 }
 
+# Slew at every input pin against the cells' Liberty limit, which sign-off holds
+set slew_limit 320.0
+set worst_slew 0.0
+foreach pin [get_pins -hierarchical * -filter "direction == input"] {
+  set slew [get_property $pin slew_max]
+  set worst_slew [expr { max($worst_slew, $slew) }]
+  if { $slew > $slew_limit } {
+    fault [format "slew at %s is %.1f ps, limit %.0f ps" [get_full_name $pin] $slew $slew_limit]
+  }
+}
+
 # Worst figures against release 1.1's
 set report [open $::env(VT_OUT) w]
 puts $report [format "%-8s %d cells swapped, least slack of a swapped cell %.2f ps (%s), margin %.2f ps" \
   $mode [llength $swapped] [lindex $worst_cell 1] [lindex $worst_cell 0] $floor]
+puts $report [format "%-8s input slew %7.1f ps, limit %.0f ps" $mode $worst_slew $slew_limit]
 puts $report [format "%-8s setup SS  %8.2f ps, release 1.1 %8.2f ps" $mode [worst_of $setup] \
   [worst_of [dict get $base setup]]]
 if { [worst_of $setup] < [worst_of [dict get $base setup]] - 1.0 } {
