@@ -335,6 +335,11 @@ falling edge comes a half period after its rising edge and so lands on the risin
 and the narrow discharge of group 0's clock tree and clock pins gives 110 mA of the 145 mA staggered peak.
 
 
+Release 1.2, in development, swaps logic cells to RVT and LVT with no cell or wire moved. On its first build (run
+r23) the standard cells leak 0.334 mW at SS in the functional workload, against 0.900 mW in release 1.1. Its power at
+TT and its IR drop are to be measured by its sign-off runs, and until then release 1.1's figures above stand.
+
+
 Hand-off views
 --------------
 

@@ -42,6 +42,7 @@ $(eval $(call vt_step,swap_capture,capture,$(VT_BUILD)/swap_func.txt,))
 $(eval $(call vt_step,swap_shift,shift,$(VT_BUILD)/swap_capture.txt,))
 $(eval $(call vt_step,swap,func,$(VT_BUILD)/swap_shift.txt,VT_DB=$(abspath $(VT_BUILD))/5_2_swap.odb))
 $(VT_BUILD)/5_2_swap.odb: $(VT_BUILD)/swap.txt
+	@test -f $@
 
 # Slew repair, which undoes swaps whose drive is too weak for their nets. Release 1.0's final stage reads
 # 5_3_fill.odb, so the repaired database takes that name.
@@ -55,6 +56,7 @@ $(VT_BUILD)/swaps.txt: $(VT_BUILD)/slew.stamp $(VT_BUILD)/5_2_swap.odb
 	@grep -E '^slew round|swaps undone for slew' $(VT_BUILD)/logs/slew.log
 
 $(VT_BUILD)/5_3_fill.odb: $(VT_BUILD)/swaps.txt
+	@test -f $@
 
 $(VT_BUILD)/6_final.stamp: FORCE
 	$(call flow_stamp,flow/scripts/final.tcl $(FLOW_COMMON) flow/scripts/clocked.tcl $(FLOW_SDC) flow/scripts/test_ports.tcl,$(shell openroad -version))

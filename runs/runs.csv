@@ -20,3 +20,5 @@ r18,f066f37,sign-off with the ECO in two rounds (zdec and zdec-shift),-0.001681,
 r19,4efebff,sign-off with launching registers resized in the ECO and a third ECO round (zdec and zdec-shift),0.003129,0,0.000363 (func FF),0,0 (router and the ECO routes); signoff drc passed,9226.03,,both SIGNOFF PASS (29 checks); setup met in every mode and corner (worst +3.1 ps func SS); hold met (worst +0.36 ps func FF); slew and clock pin slew pass; IR 1.43% func (estimate); chain simulation; shift hold and reset check pass
 r20,9ddf975,release 1.1: functional ECO on release 1.0's final database and sign-off of both releases (zdec zdec-shift zdec-1.1 zdec-1.1-shift),0.002052,0,0.00031 (func FF),0,0 (ECO route); signoff drc passed,9239.11,72917,all four SIGNOFF PASS; ECO added 134 cells and moved 7 loads with no cell of release 1.0 moved or resized; frozen 12 of 12; equiv passed; setup at placement +58.8 ps func SS and hold +15.0 ps FF through the new cells; 240 nets rerouted of which 26 moved by the router; power 55.6 mW at one raw miss in 64; IR 1.68% (estimate)
 r21,03d9802,analysis: shift current profile on release 1.1's final database at TT (make shift-current),,,,,,,,staggered shift peak 91.3 mA VDD and 144.8 mA VSS against 175.2 and 200.7 mA with aligned edges (0.52 and 0.72); capture 161.2 mA and functional 280.2 mA VDD with SRAM estimates; peak-bin drop 5.27% and 9.46% staggered against 10.88% and 12.39% aligned (static upper bound)
+r22,a162079,power at TT and SS of release 1.1's final database (before the threshold-voltage swap),,,,,,,,standard-cell leakage at SS 0.900 mW in func (0.784 LVT and 0.116 SLVT) and 0.829 mW in shift; TT 0.101 and 0.092 mW; macros' SS leakage 1.80 mW is a placeholder of their views and left out
+r23,a162079,release 1.2 development build: threshold-voltage swap on release 1.1's final database with slew repair; signoff on the first build,0.00239 (func SS; guard),,0.00122 (func FF; guard),,first build: signoff drc passed,,72917,57435 swaps on the first build and 57355 after the slew repair; first build's signoff FAIL on electrical (122 slew pins over 320 ps at SS) and record (no row); leakage at SS 0.334 mW against 0.900 (37%); guard passes in every mode; own checks pass; review findings DR-20 to DR-28 open

@@ -74,6 +74,56 @@ zdec-1.1-shift,setup_slack_ns,0.002052
 zdec-1.1-shift,synth_cells,57843
 zdec-1.1-shift,timed_endpoints,66797
 zdec-1.1-shift,wire_length_um,704398
+zdec-1.2,bench_cold_fill_cycles_per_tile,55.58
+zdec-1.2,bench_compressed_fill_cycles_per_tile,2.01
+zdec-1.2,bench_cycles,11608
+zdec-1.2,bench_evaluators,16
+zdec-1.2,bench_hit_latency_cycles,8
+zdec-1.2,bench_hit_samples_per_kcycle,16000
+zdec-1.2,bench_raw_fill_cycles_per_tile,8.05
+zdec-1.2,bench_shift_end_ns,11698
+zdec-1.2,bench_shift_start_ns,1697
+zdec-1.2,bench_workload_end_ns,11609
+zdec-1.2,bench_workload_start_ns,939
+zdec-1.2,cell_area_um2,9239.11
+zdec-1.2,core_area_um2,44607.8
+zdec-1.2,die_area_um2,46489.7
+zdec-1.2,excepted_endpoints,30039
+zdec-1.2,exceptions,19
+zdec-1.2,hit_samples_per_evaluator_kcycle,1000
+zdec-1.2,hold_slack_ns,0.000999
+zdec-1.2,max_delays_ns,1
+zdec-1.2,period_ns,1
+zdec-1.2,power_mw,54.187
+zdec-1.2,setup_slack_ns,0.002181
+zdec-1.2,synth_cells,72917
+zdec-1.2,timed_endpoints,66797
+zdec-1.2,wire_length_um,704398
+zdec-1.2-shift,bench_cold_fill_cycles_per_tile,55.58
+zdec-1.2-shift,bench_compressed_fill_cycles_per_tile,2.01
+zdec-1.2-shift,bench_cycles,6108
+zdec-1.2-shift,bench_evaluators,16
+zdec-1.2-shift,bench_hit_latency_cycles,8
+zdec-1.2-shift,bench_hit_samples_per_kcycle,16000
+zdec-1.2-shift,bench_raw_fill_cycles_per_tile,8.05
+zdec-1.2-shift,bench_shift_end_ns,11698
+zdec-1.2-shift,bench_shift_start_ns,1697
+zdec-1.2-shift,bench_workload_end_ns,11609
+zdec-1.2-shift,bench_workload_start_ns,939
+zdec-1.2-shift,cell_area_um2,9239.11
+zdec-1.2-shift,core_area_um2,44607.8
+zdec-1.2-shift,die_area_um2,46489.7
+zdec-1.2-shift,excepted_endpoints,30039
+zdec-1.2-shift,exceptions,19
+zdec-1.2-shift,hit_samples_per_evaluator_kcycle,1000
+zdec-1.2-shift,hold_slack_ns,0.000999
+zdec-1.2-shift,max_delays_ns,1
+zdec-1.2-shift,period_ns,1
+zdec-1.2-shift,power_mw,13.7418
+zdec-1.2-shift,setup_slack_ns,0.002181
+zdec-1.2-shift,synth_cells,72917
+zdec-1.2-shift,timed_endpoints,66797
+zdec-1.2-shift,wire_length_um,704398
 zdec-shift,bench_cold_fill_cycles_per_tile,55.58
 zdec-shift,bench_compressed_fill_cycles_per_tile,2.01
 zdec-shift,bench_cycles,6108

@@ -23,6 +23,14 @@ shift-mode hold and the chain simulation on the final netlist. The release runs 
 `signoff/zdec_1_1.toml`, both workloads, at commit 29630d7) gave SIGNOFF PASS too, 31 checks each, the record check
 among them.
 
+**Release 1.2 is in progress and not declared.** It recovers leakage by swapping logic cells of release 1.1's
+final database to a higher threshold voltage (`eco/vt-swap/`, `make vt-gds`), with no cell or wire moved. The
+development build r23 (`runs/r23-vt-swap.rst`) swapped 57,355 of 72,917 cells (56,067 LVT to RVT, 808 and 560 SLVT
+to RVT and LVT, before 80 were undone for slew) and brought the standard cells' leakage at SS in the functional
+workload from 0.900 mW to 0.334 mW (37%, target at most half), with its guard passing in every mode. The release
+itself waits for the review's open findings (DR-20 to DR-28 in `doc/design_review.rst`) and for one `make signoff`
+from an empty build folder that rebuilds and signs off all three releases.
+
 Figures that rest on the SRAMs' typical-only views (paths at the macros, power and IR) are estimates.
 
 The specification is in `doc/` (start with `doc/plan.rst`), and the runs are recorded in `runs/`.
@@ -82,6 +90,9 @@ The project needs the installed `signoff` command (the sign-off tool; `signoff h
 | `make eco-copy` | release 1.1's sources: a copy of `rtl/`, `tb/`, `model/`, `tests/` and `design.json` in `build/eco/stray-return/` with the patches of `eco/stray-return/` applied and the bench programs written again |
 | `make eco-final`, `make eco-gds` | release 1.1's ECO on release 1.0's final database, in `build/zdec-1.1/`: synthesis of the patched copy with release 1.0's settings, the cone of the reorder buffer's write enables from that netlist (`eco/stray-return/cone.py`) placed beside its loads with every other cell locked and given global routes (`logic.tcl`), setup and hold through the new cells at that placement in every mode (`timing.tcl`), the detailed route of the changed nets (`route.tcl`), fill, release 1.0's final stage and the GDS, and the nets whose wires differ from release 1.0's (`reports/rerouted.txt`) |
 | `make signoff` | everything above from a clean checkout, then `signoff` on both releases' configurations (`signoff/zdec.toml`, `signoff/zdec_1_1.toml`), each with both workloads, release 1.0's two runs side by side and then release 1.1's, and, beside them on two threads, our own checks on both final databases: the floorplan check, SLVT share, shift-mode hold by hop at SS and FF, the chain simulation on the final netlist and the four-state reset check |
+| `make vt-final`, `make vt-gds` | release 1.2's swap on release 1.1's final database, in `build/zdec-1.2/`: the swap in func in batches by slack, then undone where capture and shift need it, checked in func again (`eco/vt-swap/swap.tcl`), the slew repair (`slew.tcl`), release 1.0's final stage, the guard in every mode against release 1.1's timing (`guard.tcl`), and the GDS with the RVT cells' layout (about 30 minutes on 4 threads in r23) |
+| `make leakage-ss-1.1`, `make leakage-ss-1.2` | a `signoff` power run at SS of each release's final database (`signoff/zdec_power_ss.toml`), for the standard cells' leakage |
+| `make release-1.2-check` | release 1.2's targets against release 1.1 from both releases' `signoff` runs (`scripts/check_release.py`) |
 | `make shift-current` | the current profile of release 1.1 in shift (staggered and aligned), capture and a functional stretch, with the peak-bin drop, in `build/shift-current/` (about 22 minutes on 4 threads) |
 | `make ir-maps` | drop maps per rail and workload (`runs/images/ir_*.png`) and the worst place of each (`runs/ir_worst.txt`) from the last `signoff` runs' IR files |
 | `make signoff-own` | our own checks alone on both final databases, with the verdict of the last `signoff` runs from their status files |
@@ -107,6 +118,8 @@ in `signoff/pending` under a key without a colon.
 | `scripts/check_floorplan.tcl` | utilization, outline, keep-outs, pin sides, macro orientation, routing layers and chains (in CI on the stitched database, and in `make signoff` on the final one) |
 | `scripts/check_slvt.tcl` | SLVT at most 32% of the cells |
 | `scripts/check_shift_hold.tcl` | hold in the shift mode at SS and FF, listed by hop between the stagger groups |
+| `scripts/check_release.py` | release 1.2 against release 1.1: standard-cell leakage at SS at most half, power at TT no higher in each workload, worst setup and hold in every mode and corner at most 1 ps lower (fails on release 1.1's own leakage given as release 1.2's, r23) |
+| `eco/vt-swap/guard.tcl` | release 1.2's swap: each changed cell a higher threshold of the same cell off the clock network, each swapped cell's margin, each endpoint's floor, and slew, in every mode (fails on a copy with one cell of the worst path swapped by hand, r23) |
 | `scripts/chain_sim.py` | shift through every chain on the final netlist: load, capture and unload, checked bit by bit |
 | `scripts/reset_xcheck.sh` | four-state simulation in Icarus, no control output unknown after reset |
 
@@ -121,6 +134,7 @@ These judge a stage before sign-off and check nothing themselves. Each stops wit
 | Script | What it gives |
 |---|---|
 | `scripts/mode_timing.tcl` | setup and hold of one mode (func, capture or shift) at SS and FF, and register clock pin slew, on a stage database with its parasitics |
+| `scripts/timing_separation.py` | our own endpoint slacks of one mode (from `eco/vt-swap/guard.tcl`) against a `signoff` run's, the basis of the swap's margins |
 | `scripts/ir_estimate.tcl` | static drop of one rail on a placed or routed database, with the cell powers of an earlier `signoff` run and the feed points of `signoff/zdec_bumps.toml` |
 | `scripts/ir_layers.py` | the drop of a `signoff` IR run split by layer, at the worst cell and at a cell under a bump, from the analysis's own segment currents |
 | `scripts/ir_map.py` | a drop map and the worst place of one rail from a `signoff` IR run |
