@@ -157,3 +157,29 @@ byte for byte equal to r19's and r20's, and its stage logs equal theirs line for
 1.0's stages took 2 hours 35 minutes to the final database (synthesis 08:00, global route 08:27, detailed route 09:35,
 the three timing ECO rounds 09:58 to 10:30, final 10:34), and release 1.1's ECO 20 minutes more (10:54). It was stopped
 before its sign-off runs to free the machine for r23.
+
+Sign-off of the second build
+----------------------------
+
+``make signoff-1.2-func signoff-1.2-shift SIGNOFF_ARGS=--record`` on the second build (57,355 swaps)::
+
+  SIGNOFF PASS zdec-1.2: 30 passed; not applicable: antenna, levels, faults, record
+  SIGNOFF PASS zdec-1.2-shift: 30 passed; not applicable: antenna, levels, faults, record
+
+=============================== ============ ============
+Figure                          release 1.1  release 1.2
+=============================== ============ ============
+power at TT, func (mW)          55.61        54.19
+power at TT, shift (mW)         14.45        13.74
+leakage at TT, func (mW)        0.101        0.033
+worst setup (ps)                +2.05        +2.18
+worst hold (ps)                 +0.31        +1.00
+static IR, func (worst rail)    1.68%        1.65%
+static IR, shift                0.49%        0.47%
+clock latency (ns)              0.5767       0.5766
+clock skew (ns)                 0.0816       0.0816
+clock pin slew (ps)             46.0         45.8
+=============================== ============ ============
+
+Power and IR rest on the SRAMs' typical-only views and the specification's SRAM estimates, so they are estimates.
+The SS power run of the second build gave 99.02 mW. ``runs/signoff.csv`` holds the recorded rows of both runs.

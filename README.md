@@ -27,7 +27,9 @@ among them.
 final database to a higher threshold voltage (`eco/vt-swap/`, `make vt-gds`), with no cell or wire moved. The
 development build r23 (`runs/r23-vt-swap.rst`) swapped 57,355 of 72,917 cells (56,067 LVT to RVT, 808 and 560 SLVT
 to RVT and LVT, before 80 were undone for slew) and brought the standard cells' leakage at SS in the functional
-workload from 0.900 mW to 0.334 mW (37%, target at most half), with its guard passing in every mode. The release
+workload from 0.900 mW to 0.334 mW (37%, target at most half), with its guard passing in every mode. Its sign-off
+runs (`signoff/zdec_1_2.toml`, both workloads) gave SIGNOFF PASS with 30 checks each: power at TT 54.2 mW in func and
+13.7 mW in shift (estimates), setup +2.18 ps and hold +1.00 ps at worst. The release
 itself waits for the review's open findings (DR-20 to DR-28 in `doc/design_review.rst`) and for one `make signoff`
 from an empty build folder that rebuilds and signs off all three releases.
 
