@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
-"""Lays a patched copy of the sources for one ECO: rtl/, tb/, model/, tests/ and design.json, with the ECO's
-patches applied, the test programs written again by the patched generator, and design.json's paths moved into
-the copy. Usage: eco_copy.py ECO_FOLDER COPY_FOLDER"""
+"""Lays a patched copy of the sources for one release: rtl/, tb/, model/, tests/ and design.json, with the
+patches of each ECO folder applied in the order given (a later release's ECO on top of the earlier ones), the
+test programs written again by the patched generator, and design.json's paths moved into the copy.
+Usage: eco_copy.py ECO_FOLDER [ECO_FOLDER ...] COPY_FOLDER"""
 
 import json
 import shutil
@@ -13,10 +14,15 @@ TREES = ["rtl", "tb", "model", "tests"]
 
 
 def main():
-    eco, copy = Path(sys.argv[1]), Path(sys.argv[2])
-    patches = sorted(eco.glob("*.patch"))
-    if not patches:
-        sys.exit(f"eco_copy: no patch in {eco}")
+    if len(sys.argv) < 3:
+        sys.exit(__doc__)
+    ecos, copy = [Path(arg) for arg in sys.argv[1:-1]], Path(sys.argv[-1])
+    patches = []
+    for eco in ecos:
+        found = sorted(eco.glob("*.patch"))
+        if not found:
+            sys.exit(f"eco_copy: no patch in {eco}")
+        patches += found
     if copy.exists():
         shutil.rmtree(copy)
     copy.mkdir(parents=True)
