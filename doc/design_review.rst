@@ -74,7 +74,8 @@ second review of the revised plan. A finding counts as covered once its test or 
    * - DR-8
      - medium
      - A blocking metadata miss idles the memory port for a round trip, so new tiles with cold metadata take 4 to 8
-       cycles each. The 64 slots sustain one beat per cycle only up to a round trip of about 60 cycles.
+       cycles each. The 64 slots sustain one beat per cycle only up to a round trip of 51 cycles for raw tiles and
+       55 for compressed ones.
      - The fill rates are stated for cached metadata at a round trip of at most 48 cycles, with the cost of a
        metadata miss. The cold-stream rate is measured without a bound. No prefetch, since the rates hold without it.
      - ``test=throughput``

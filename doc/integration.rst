@@ -128,7 +128,8 @@ Clock                           Period  Use
 
 All six clocks enter five root muxes at the centre of the core, one for each register group and one for the ring
 node, and ``test_mode`` selects between the functional and the scan clock in each. The muxes are plain gates, so
-``test_mode`` may change only while every clock is stopped.
+``test_mode`` may change only while every clock is stopped. ``ring_clk`` may be stopped from 10 of its periods after
+the last flit, and the core keeps serving with its configuration.
 
 The trees add their insertion delay inside the block. The Liberty views give it as the clock tree path of ``clk`` and
 ``ring_clk``, and the chip balances its own tree against those figures.
@@ -158,9 +159,10 @@ again, or misrouted to an ID that is outstanding, is taken as that read's beat a
 any return for an ID with no read outstanding could corrupt samples too.
 
 The stated fill rates (one compressed tile per 2 cycles, one raw tile per 8) assume returns at one beat per cycle and
-a round trip of at most 48 cycles from the ``mem_req`` transfer to the return. The 64 reorder slots keep those rates
-up to a round trip of about 60 cycles. Beyond that the block is limited to about 64 beats per round trip plus three
-cycles. Addresses on ``mem_req_addr`` are in beats of 32 bytes and wrap at 2^32.
+a round trip of at most 48 cycles from the ``mem_req`` transfer to the return. The 64 reorder slots keep the raw rate
+up to a round trip of 51 cycles and the compressed one up to 55. Beyond that a raw stream moves 64 beats per round
+trip plus 13 cycles (113 cycles at a round trip of 100). Addresses on ``mem_req_addr`` are in beats of 32 bytes and
+wrap at 2^32.
 
 
 Register ring

@@ -358,7 +358,7 @@ before that is free. The first request after a flush's switch point may leave it
 to the same tile may read it again.
 
 * A new ``SURFACE_BASE`` or ``META_BASE`` without a flush is used by later misses, while tiles and metadata already
-  cached still hit. Software flushes after a base change.
+  cached, or being read, still hit. Software flushes after a base change.
 * A change of ``CONTROL`` affects tiles that miss after the switch. Cached tiles keep their decoded form.
 
 
@@ -386,12 +386,14 @@ the edge at which the reset takes effect are real transfers. Each reset may be a
      - Requests accepted up to the edge at which the reset takes effect whose samples have not been transferred,
        every outstanding read, the cache contents, the core's configuration.
      - The register values, which return to their reset values, and writes not yet applied. A flit at one of the
-       two edges before the reset takes effect may be taken, forwarded or lost.
+       two edges before the reset takes effect may be taken, forwarded or lost, and one at the edge where it takes
+       effect is lost.
    * - After reset
      - The core asks the ring for its configuration and keeps ``tex_req_ready`` low until it has captured one,
-       which takes at most 16 ``ring_clk`` periods while the ring is out of reset. For 512 ``clk`` cycles from the
-       end of the reset it issues no read and ignores every return (the drain window). Requests may be accepted in
-       the window, and their reads wait for it to end. The first read has ID 0.
+       which takes at most 16 ``ring_clk`` periods from the end of the reset, or from the end of a ring reset that
+       ends later. For 512 ``clk`` cycles from the end of the reset (the drain window) it issues no read and
+       ignores every return (returns at edges 3 to 514 are ignored, and the first read can transfer at edge 516).
+       Requests may be accepted in the window, and their reads wait for it to end. The first read has ID 0.
      - The ring sends its reset configuration and a flush, which the core applies within 10 ``ring_clk`` periods of
        the end of the reset with the switch rule above. A flit sampled at the end of the reset is handled normally.
 

@@ -55,8 +55,9 @@ Units
 The number of plane evaluators is the parameter ``EVALUATORS`` of ``zdec``, 16 by default. Only 8 and 16 are legal,
 because a request's 16 samples come from one slice and only a divisor of 16 lets throughput scale with the count.
 Elaboration fails for any other value. At 8 a request spends two cycles in the sample unit, so hits deliver 8
-samples per cycle at a latency of 9 cycles, one over the limit, since the slice register below now takes the spare
-stage. The value was set to 16 after the first synthesis, as the count nearer 50,000 cells.
+samples per cycle at a latency of 9 cycles and fills run at one compressed tile per 2.5 cycles and one raw tile per 9.
+The latency is one over the limit, since the slice register below now takes the spare stage. The value was set to 16
+after the first synthesis, as the count nearer 50,000 cells.
 
 
 Hit pipeline
@@ -173,13 +174,14 @@ to 48 cycles from the ``mem_req`` transfer to the return, which is what the thro
 dependent read and adds one round trip (about 52 cycles at 48), during which no later request is looked up. A stream
 of new tiles with cold metadata is therefore slower, and its rate is measured without a bound.
 
-A slot is held from its allocation at H2 until its beat is released, which is the round trip plus about three cycles
-of issue and release, or about 51 cycles at 48. At one beat per cycle about 51 slots are in use, so 64 slots leave
-13 spare and keep the rates up to a round trip of about 60 cycles. The 64 slots can hold at most 32 requests (all
-compressed misses), and the queue has 32 entries, so it never stops allocation while slots are free in a stream of
-misses. At 48 cycles a compressed stream keeps about 26 requests in the queue and a raw stream about 7. Hits placed
-between misses also wait in the queue, so a mixed stream can fill the queue first. The request port then stalls until
-the head pops, which loses nothing but is not covered by the fill rates.
+A slot is held from its allocation at H2 until its beat is released. That is about the round trip plus 9 cycles for a
+compressed tile, and plus 13 for a raw one, whose eight slots are allocated together at H2 while its reads issue one a
+cycle. At 48 cycles and one beat per cycle about 57 and 61 slots are in use. The raw rate therefore holds up to a round
+trip of 51 cycles and the compressed one up to 55. The 64 slots can hold at most 32 requests (all compressed misses),
+and the queue has 32 entries, so it never stops allocation while slots are free in a stream of misses. At 48 cycles a
+compressed stream keeps about 26 requests in the queue and a raw stream about 7. Hits placed between misses also wait
+in the queue, so a mixed stream can fill the queue first. The request port then stalls until the head pops, which loses
+nothing but is not covered by the fill rates.
 
 
 Configuration and flush
