@@ -214,8 +214,17 @@ assumes that a ``ring_clk`` period is longer than three ``clk`` cycles, which is
 synchronize a request level and capture the configuration. At the specified 100 MHz and 1.0 GHz there is a factor of
 three to spare.
 
+At power-up the ring's flops hold random values until its reset takes effect at the third ``ring_clk`` edge with
+``ring_rst_n`` low, 20 to 30 ns at the rated clocks, while the core's reset can end after 7 ns. From release 1.3 the
+core holds its capture of the configuration while ``ring_rst_n``, passed through a second two-flop synchronizer on
+``clk``, reads low, so the two resets may be released in either order. Releases 1.0 and 1.1 lack that hold. With
+``rst_n`` released first, their core can capture the ring's power-up handshake and holding register as its
+configuration and serve requests with bases that nobody wrote. The fault does not occur when ``rst_n`` is released
+only after ``ring_rst_n`` has been low for three ``ring_clk`` edges.
+
 In the test modes the tester drives both resets into the same synchronizers, clocked by ``scan_clk0`` for ``rst_n``
-and ``scan_clk3`` for ``ring_rst_n``.
+and ``scan_clk3`` for ``ring_rst_n``. The second synchronizer of ``ring_rst_n`` is clocked by ``scan_clk3`` there and
+is not on a chain.
 
 
 Test modes

@@ -397,7 +397,10 @@ the edge at which the reset takes effect are real transfers. Each reset may be a
      - The ring sends its reset configuration and a flush, which the core applies within 10 ``ring_clk`` periods of
        the end of the reset with the switch rule above. A flit sampled at the end of the reset is handled normally.
 
-With both resets at once, the core ends with the reset configuration and empty caches.
+With both resets at once, the core ends with the reset configuration and empty caches, whichever is released
+first. From release 1.3 the core captures no configuration while ``ring_rst_n``, synchronized into ``clk``, reads
+low, so it waits for the configuration that the ring sends after its own reset. Releases 1.0 and 1.1 lack this hold,
+and there the resets must be released in order (*ZDEC integration notes*, Resets).
 
 
 Where requests meet

@@ -6,6 +6,17 @@ Release 1.0 of ZDEC is the design at commit 4efebff, signed off by run r19 (reco
 rebuilds from its own checkout with ``make signoff``, which runs every stage that is not yet built, both ``signoff``
 runs and our own checks.
 
+Known fault
+-----------
+
+With both resets applied at power-up and ``rst_n`` released first, the core's reset can end while the ring domain
+still runs on its power-up state, because the ring's reset takes effect only at its third ``ring_clk`` edge with
+``ring_rst_n`` low. The core then captures the ring's power-up handshake and holding register as its configuration,
+raises ``tex_req_ready`` and serves requests with surface and metadata bases that nobody wrote. This release has the
+fault. It does not occur when ``rst_n`` is released only after ``ring_rst_n`` has been low for three ``ring_clk``
+edges. Release 1.3 mends it (``doc/release-1.3.rst``), and the four-state reset check fails on this release for it,
+as ``signoff/pending`` lists.
+
 The run
 -------
 
@@ -22,7 +33,7 @@ floorplan check, final database          pass
 SLVT share                               pass, 2.11% of cells (limit 32%)
 shift-mode hold by hop, SS and FF        pass, worst +3.3 ps (FF, inside group 0)
 chain simulation, final netlist          pass, 8,130 bits shifted through without a mismatch
-four-state reset check                   pass
+four-state reset check                   pass, as the check then ran (RTL, no power-up order)
 ======================================== ==================================================================
 
 The release bars

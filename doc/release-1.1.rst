@@ -16,6 +16,17 @@ commit 9ddf975, which rebuilt what was not built, ran both releases' ``signoff``
 checks on both final databases. Later commits mend two make rules of release 1.1's own checks and hand-off views
 (c28fb32 and 744a09f) and change ``runs/``, ``doc/`` and the README.
 
+Known fault
+-----------
+
+With both resets applied at power-up and ``rst_n`` released first, the core's reset can end while the ring domain
+still runs on its power-up state, because the ring's reset takes effect only at its third ``ring_clk`` edge with
+``ring_rst_n`` low. The core then captures the ring's power-up handshake and holding register as its configuration,
+raises ``tex_req_ready`` and serves requests with surface and metadata bases that nobody wrote. This release has the
+fault. It does not occur when ``rst_n`` is released only after ``ring_rst_n`` has been low for three ``ring_clk``
+edges. Release 1.3 mends it (``doc/release-1.3.rst``), and the four-state reset check fails on this release for it,
+as ``signoff/pending`` lists.
+
 The logic
 ---------
 
@@ -60,7 +71,8 @@ and +15.0 ps in capture, +254.9 ps and +15.0 ps in shift, over the 132 endpoints
 1.1's functional power was measured once for each mix on its database (50.66 mW at one raw miss in 16, 50.81 mW at
 one in 32, 55.61 mW at one in 64), and it signs off with the highest. Our own checks passed on both databases:
 floorplan, SLVT share (2.13% in release 1.1), shift-mode hold by hop at SS and FF (worst +3.3 ps at FF), the chain
-simulation on the final netlist and the four-state reset check.
+simulation on the final netlist and the four-state reset check as it then ran (on the RTL, without the power-up
+order).
 
 The SRAM views are typical-only: every path at a macro, the power and the IR drop rest on them (and on the
 requirements' SRAM power) and are estimates.

@@ -2,7 +2,7 @@
 
 SIGNOFF_CORES ?= 12
 
-.PHONY: signoff-ci signoff-ci-1.1 early-ci eco-verdict-test
+.PHONY: signoff-ci signoff-ci-1.1 signoff-ci-1.3 early-ci eco-verdict-test
 
 # Bench, design rules, coverage and mutants on the RTL
 signoff-ci:
@@ -13,6 +13,11 @@ signoff-ci:
 signoff-ci-1.1: eco-copy
 	signoff run signoff/zdec_1_1.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants \
 	  --out $(BUILD)/signoff/ci-function-1.1
+
+# The same on release 1.3's patched copy
+signoff-ci-1.3: reset-order-copy
+	signoff run signoff/zdec_1_3.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants \
+	  --out $(BUILD)/signoff/ci-function-1.3
 
 # Constraints and taps on the globally placed database with its chains
 early-ci: $(FLOW_BUILD)/3_stitch.odb macro-power-views

@@ -2,7 +2,7 @@
 
 SIGNOFF_LOGS = $(BUILD)/signoff-logs
 SIGNOFF_STEPS = signoff-func signoff-shift floorplan-final slvt-check shift-hold-SS shift-hold-FF chain-sim reset-xcheck \
-  $(ECO_SIGNOFF_STEPS) $(VT_SIGNOFF_STEPS) $(SIGNOFF_LAST_STEPS)
+  $(ECO_SIGNOFF_STEPS) $(VT_SIGNOFF_STEPS) $(1.3_SIGNOFF_STEPS) $(SIGNOFF_LAST_STEPS)
 SIGNOFF_FINAL = $(abspath $(FLOW_BUILD))/6_final
 
 SHIFT_HOLD = SHIFT_DB=$(SIGNOFF_FINAL).odb SHIFT_SPEF=$(SIGNOFF_FINAL).spef \
@@ -15,14 +15,14 @@ SHIFT_HOLD = SHIFT_DB=$(SIGNOFF_FINAL).odb SHIFT_SPEF=$(SIGNOFF_FINAL).spef \
 # our own checks run one after another beside them on two threads. The comparison of the releases comes last,
 # since it reads their sign-off runs. The recipe shell stops at the first failing command, so each step's status
 # is caught with ||.
-SIGNOFF_RUNS = signoff-func signoff-shift $(filter signoff-%,$(ECO_SIGNOFF_STEPS) $(VT_SIGNOFF_STEPS))
+SIGNOFF_RUNS = signoff-func signoff-shift $(filter signoff-%,$(ECO_SIGNOFF_STEPS) $(VT_SIGNOFF_STEPS) $(1.3_SIGNOFF_STEPS))
 SIGNOFF_OWN_STEPS = $(filter-out $(SIGNOFF_RUNS) $(SIGNOFF_LAST_STEPS),$(SIGNOFF_STEPS))
 
-signoff: gds handoff bumps macro-power-views eco-gds eco-copy vt-gds
+signoff: gds handoff bumps macro-power-views eco-gds eco-copy vt-gds reset-order-gds reset-order-copy
 	@mkdir -p $(SIGNOFF_LOGS)
 	@rm -f $(SIGNOFF_LOGS)/*.status
 	@( for pair in "signoff-func signoff-shift" "$(filter signoff-%,$(ECO_SIGNOFF_STEPS))" \
-	    "$(filter signoff-%,$(VT_SIGNOFF_STEPS))"; do \
+	    "$(filter signoff-%,$(VT_SIGNOFF_STEPS))" "$(filter signoff-%,$(1.3_SIGNOFF_STEPS))"; do \
 	    for step in $$pair; do \
 	      ( status=0; $(MAKE) --no-print-directory $$step SIGNOFF_CORES=$$(( $(SIGNOFF_CORES) / 2 )) \
 	          > $(SIGNOFF_LOGS)/$$step.log 2>&1 || status=$$?; echo $$status > $(SIGNOFF_LOGS)/$$step.status ) & \

@@ -39,13 +39,13 @@ reason = "The snapshot is written on the ring_clk edge that raises the request a
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
-reason = "Each reset input enters a two-flop synchronizer in its own domain and is used as a synchronous reset after it."
+reason = "Each reset input enters a two-flop synchronizer in its own domain and is used as a synchronous reset after it. From release 1.3 ring_rst_n also enters a two-flop synchronizer on clk (u_ring.u_ring_released_sync), whose output holds the core's capture of the configuration while the ring is in reset."
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["capture", "shift"]
-reason = "The scan modes have no reset bypass. The tester drives both resets into the same synchronizers, whose flops are ordinary chain flops."
+reason = "The scan modes have no reset bypass. The tester drives both resets into the same synchronizers, whose flops are ordinary chain flops. Release 1.3's synchronizer of ring_rst_n on clk is clocked by scan_clk3 here and is on no chain."
 
 # Scan
 

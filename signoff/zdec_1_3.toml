@@ -1,0 +1,54 @@
+# Sign-off configuration of release 1.3, the ECO of eco/reset-order on release 1.1's final database
+
+include = ["signoff/zdec.limits.toml", "signoff/zdec_modes.toml", "signoff/zdec_bumps.toml",
+           "signoff/zdec_1_1_power_$workload.toml", "signoff/zdec_views.toml"]
+name = "zdec-1.3$suffix"
+design = "$eco_src/design.json"
+
+# Both workloads, as for release 1.1: -D workload=shift -D suffix=-shift. The ECO changes no path of the workloads,
+# so they run release 1.1's programs. make eco-copy and make reset-order-copy lay both patched copies.
+[vars]
+workload = "func64"
+suffix = ""
+eco_src = "build/eco/reset-order"
+
+[files]
+synth = "build/zdec-1.3/1_synth.v"
+odb = "build/zdec-1.3/6_final.odb"
+gds = "build/zdec-1.3/6_final.gds"
+
+# The ECO leaves the power grid as it is, so the feed points are release 1.0's.
+[[rebuilt]]
+committed = "signoff/zdec_bumps.toml"
+built = "build/zdec/reports/zdec_bumps.toml"
+
+# Release 1.1's final database, of which the ECO keeps everything but its own cells and nets. Wires below M8 move
+# wherever the ECO's nets and their neighbours are routed again.
+[frozen]
+start = "build/zdec-1.1/6_final.odb"
+keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
+layers = ["V7", "M8", "V8", "M9"]
+except = ["u_ring.acknowledge", "u_ring.cfg_flush", "u_ring.capture"]
+reason = "The ECO adds the synchronizer of ring_rst_n on the core clock (two flops on the clock leaf of u_ring.u_request_sync) and six gates (eco_reset_g*, on eco_reset_n* nets), two of which invert its stages and four of which hold the capture NAND's request input, the acknowledge's next state and the flush register's next state while the synchronizer reads low. The check counts added cells itself, and the entries name the two registers and the capture net whose logic changes."
+
+# The ECO's size: the two flops and six gates of eco/reset-order/logic.tcl. No cell of release 1.1 is moved,
+# resized or removed.
+
+[[goal]]
+figure = "cells_added"
+max = 8
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
