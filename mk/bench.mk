@@ -1,4 +1,4 @@
-# Testbench: every run that design.json lists, on the RTL in Verilator, and the four-state reset check
+# Testbench: every run that design.json lists, on the RTL in Verilator, and the four-state reset check of each release
 
 BENCH_BUILD ?= $(BUILD)/bench
 BENCH_LIST = python3 -c 'import json, sys; design = json.load(open("design.json")); print(*eval(sys.argv[1]), sep="\n")'
@@ -14,7 +14,7 @@ $(BENCH_SIM): design.json $(BENCH_RTL) $(BENCH_TB) tb/zdec_cell_models.sv
 	  -Mdir $(BENCH_BUILD)/obj $(BENCH_RTL) tb/zdec_cell_models.sv $(BENCH_TB) \
 	  > $(BENCH_BUILD)/build.log 2>&1 || { tail -30 $(BENCH_BUILD)/build.log; exit 1; }
 
-.PHONY: bench reset-xcheck
+.PHONY: bench
 
 bench: $(BENCH_SIM)
 	@mkdir -p $(BENCH_BUILD)/logs
@@ -34,5 +34,21 @@ bench: $(BENCH_SIM)
 	done < <($(BENCH_LIST) 'design["bench"]["plusargs"]'); \
 	exit $$failed
 
+# Four-state reset check on each release's generic netlist
+# Releases 1.0 and 1.1 carry the power-up crossing fault that release 1.3 repairs, so their form passes only when
+# the check fails on it. Release 1.1's rule is release_signoff's in mk/eco.mk, which runs the script on
+# $(ECO_SRC) without options, so the expectation goes to it through the environment.
+RESET_SRC_1.3 = $(BUILD)/src-1.3
+
+.PHONY: reset-xcheck reset-xcheck-1.3 src-1.3
+
 reset-xcheck:
-	BUILD=$(BUILD) scripts/reset_xcheck.sh
+	BUILD=$(BUILD) scripts/reset_xcheck.sh --expect-fault
+
+reset-xcheck-1.1: export RESET_XCHECK_EXPECT = fault
+
+src-1.3:
+	python3 scripts/eco_copy.py eco/stray-return eco/reset-order $(RESET_SRC_1.3) | tail -1
+
+reset-xcheck-1.3: src-1.3
+	SOURCES=$(RESET_SRC_1.3) BUILD=$(BUILD) scripts/reset_xcheck.sh
