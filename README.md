@@ -67,7 +67,7 @@ reason from a report, a review finding or a failing test.
 | Hold in shift at each group hop | no violation | met at SS and FF at every hop between groups and inside every group in both releases (worst +3.3 ps at FF, inside group 0; table in `doc/integration.rst`) | r20 `scripts/check_shift_hold.tcl` |
 | Shift current profile | analysis, no limit | release 1.1 at TT: staggered shift peaks 91.3 mA on VDD and 144.8 mA on VSS against 175.2 and 200.7 mA with aligned edges; peak-bin drop 5.27% and 9.46% against 10.88% and 12.39% (static upper bound) | r21 `make shift-current` |
 | Chain simulation | passes on the final netlist | passes on both releases' final netlists (8,130 bits, no mismatch) | r20 |
-| Four-state reset simulation | no control output unknown after reset | passes | CI |
+| Four-state reset simulation | no control output unknown after reset | fails on releases 1.0 and 1.1 after a power-up with `rst_n` released first (`tex_req_ready` unknown from 10 ns until the run stops on a stalled request at 2,040 ns, `mem_req_valid` and `mem_req_id` from 519 and 520 ns), passes with `ring_rst_n` released first; release 1.3 passes in both orders | CI |
 | Coverage | 90% of lines and branches | 100% of both (in CI) | CI |
 
 Bench figures are from `signoff run signoff/zdec.toml --only lock,design,bench` at the commit that carries this
@@ -82,7 +82,7 @@ The project needs the installed `signoff` command (the sign-off tool; `signoff h
 
 | Command | What it does |
 |---|---|
-| `.ci/run` | the landing checks (the steps of `make ci`): bench, design rules, coverage and mutants through `signoff` for release 1.0 and on release 1.1's patched copy of the sources, the flow through scan stitching after global placement, `signoff --early` on that database, the floorplan check, the four-state reset check of both releases, and the routed timing ECO's verdict on the figures of recorded routes (`tests/eco_verdict.tcl`, which fails on a copy of `eco_mend.tcl` whose reserve is 100 ps) |
+| `.ci/run` | the landing checks (the steps of `make ci`): bench, design rules, coverage and mutants through `signoff` for release 1.0 and on release 1.1's patched copy of the sources, the flow through scan stitching after global placement, `signoff --early` on that database, the floorplan check, the four-state reset check on the generic netlists of releases 1.0 and 1.1, which passes only when it fails on their power-up fault, and of release 1.3, which must pass, and the routed timing ECO's verdict on the figures of recorded routes (`tests/eco_verdict.tcl`, which fails on a copy of `eco_mend.tcl` whose reserve is 100 ps) |
 | `make bench` | every bench run on the RTL in Verilator |
 | `make model` | the two Murphi models (outside CI) |
 | `make place` | synthesis through detailed placement, with the layout picture and the floorplan check |
@@ -123,7 +123,7 @@ in `signoff/pending` under a key without a colon.
 | `scripts/check_release.py` | release 1.2 against release 1.1: standard-cell leakage at SS at most half, power at TT no higher in each workload, worst setup and hold in every mode and corner at most 1 ps lower (fails on release 1.1's own leakage given as release 1.2's, r23) |
 | `eco/vt-swap/guard.tcl` | release 1.2's swap: each changed cell a higher threshold of the same cell off the clock network, each swapped cell's margin, each endpoint's floor, and slew, in every mode (fails on a copy with one cell of the worst path swapped by hand, r23) |
 | `scripts/chain_sim.py` | shift through every chain on the final netlist: load, capture and unload, checked bit by bit |
-| `scripts/reset_xcheck.sh` | four-state simulation in Icarus, no control output unknown after reset |
+| `scripts/reset_xcheck.sh` | no control output unknown after reset, in a four-state simulation in Icarus of a generic gate-level netlist that Yosys synthesizes from a release's RTL. Both resets are applied from power-up at their minimum length and released in either order, then each reset alone in mid-traffic, and every output is checked from the end of its domain's first reset on (data buses while their valid is high). With `--expect-fault` it passes only when the run with `rst_n` released first fails on an unknown control output and the other run passes, so it fails on release 1.3 |
 
 The shift-hold check holds the scan flops' SE pins at 1 rather than the `scan_en` port, because OpenSTA passes no
 rising edge through a clock gate cell whose SE is held at 1 and would leave every gated register untimed. `signoff`
