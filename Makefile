@@ -16,4 +16,4 @@ include $(filter-out mk/flow.mk,$(sort $(wildcard mk/*.mk)))
 all: handoff
 
 # Checks that every landing must pass
-ci: signoff-ci signoff-ci-1.1 flow-ci early-ci reset-xcheck reset-xcheck-1.1 reset-xcheck-1.3 eco-verdict-test
+ci: signoff-ci signoff-ci-1.1 signoff-ci-1.3 flow-ci early-ci reset-xcheck reset-xcheck-1.1 reset-xcheck-1.3 eco-verdict-test

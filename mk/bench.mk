@@ -35,20 +35,9 @@ bench: $(BENCH_SIM)
 	exit $$failed
 
 # Four-state reset check on each release's generic netlist
-# Releases 1.0 and 1.1 carry the power-up crossing fault that release 1.3 repairs, so their form passes only when
-# the check fails on it. Release 1.1's rule is release_signoff's in mk/eco.mk, which runs the script on
-# $(ECO_SRC) without options, so the expectation goes to it through the environment.
-RESET_SRC_1.3 = $(BUILD)/src-1.3
-
-.PHONY: reset-xcheck reset-xcheck-1.3 src-1.3
+# Release 1.0 carries the power-up crossing fault that release 1.3 repairs, so its form passes only when the check
+# fails on it. The later releases' rules are release_signoff's (mk/eco.mk).
+.PHONY: reset-xcheck
 
 reset-xcheck:
 	BUILD=$(BUILD) scripts/reset_xcheck.sh --expect-fault
-
-reset-xcheck-1.1: export RESET_XCHECK_EXPECT = fault
-
-src-1.3:
-	python3 scripts/eco_copy.py eco/stray-return eco/reset-order $(RESET_SRC_1.3) | tail -1
-
-reset-xcheck-1.3: src-1.3
-	SOURCES=$(RESET_SRC_1.3) BUILD=$(BUILD) scripts/reset_xcheck.sh

@@ -139,8 +139,9 @@ $(eval $(call release_handoff,1.1,$(ECO_BUILD),$(ECO_HANDOFF),the ECO of eco/str
 eco-handoff: handoff-1.1
 
 # Sign-off of a later release: the sign-off command in both workloads, and our own checks on its final database.
-# The releases add no register, so release 1.0's chains are theirs.
-# $(1): release, $(2): build folder, $(3): configuration, $(4): prerequisites of the sign-off runs
+# No release adds a chain flop, so release 1.0's chains are theirs.
+# $(1): release, $(2): build folder, $(3): configuration, $(4): prerequisites of the sign-off runs,
+# $(5): the rule of its patched sources, $(6): their folder, $(7): options of the four-state reset check
 define release_signoff
 $(1)_SIGNOFF_STEPS = signoff-$(1)-func signoff-$(1)-shift floorplan-final-$(1) slvt-check-$(1) shift-hold-$(1)-SS \
   shift-hold-$(1)-FF chain-sim-$(1) reset-xcheck-$(1)
@@ -166,11 +167,12 @@ chain-sim-$(1): $(2)/6_final.odb $(FLOW_BUILD)/3_stitch.odb
 	python3 scripts/chain_sim.py --netlist $$($(1)_SIM_BUILD)/zdec.v --chains $(FLOW_BUILD)/reports/chains.txt \
 	  --work $$($(1)_SIM_BUILD) --seed $$(SCAN_SIM_SEED)
 
-reset-xcheck-$(1): eco-copy
-	SOURCES=$(ECO_SRC) BUILD=$(BUILD) scripts/reset_xcheck.sh
+reset-xcheck-$(1): $(5)
+	SOURCES=$(6) BUILD=$(BUILD) scripts/reset_xcheck.sh $(7)
 endef
 
-$(eval $(call release_signoff,1.1,$(ECO_BUILD),signoff/zdec_1_1.toml,eco-gds))
+# Release 1.1 carries the power-up crossing fault, so its reset check passes only when it fails on that fault.
+$(eval $(call release_signoff,1.1,$(ECO_BUILD),signoff/zdec_1_1.toml,eco-gds,eco-copy,$(ECO_SRC),--expect-fault))
 ECO_SIGNOFF_STEPS = $(1.1_SIGNOFF_STEPS)
 
 # Layout picture of the ECO's final database

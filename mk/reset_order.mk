@@ -71,7 +71,7 @@ $(RESET_BUILD)/reports/6_final.png: $(FLOW_BUILD)/6_final_image.stamp $(RESET_BU
 	  || { tail -20 $(RESET_BUILD)/logs/6_final_image.log; exit 1; }
 
 $(eval $(call release_handoff,1.3,$(RESET_BUILD),$(BUILD)/handoff-1.3,the ECO of eco/reset-order on release 1.1))
-$(eval $(call release_signoff,1.3,$(RESET_BUILD),signoff/zdec_1_3.toml,reset-order-gds reset-order-copy))
+$(eval $(call release_signoff,1.3,$(RESET_BUILD),signoff/zdec_1_3.toml,reset-order-gds reset-order-copy,reset-order-copy,$(RESET_SRC)))
 
 .PHONY: reset-order-copy reset-order-synth reset-order-logic reset-order-timing reset-order-final reset-order-gds
 reset-order-copy: $(RESET_SRC)/design.json
