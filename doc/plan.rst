@@ -498,7 +498,10 @@ Run                   Content
 ``test=shift``        random patterns on all chains with staggered scan clocks, the activity for shift power
 ``test=reset_core``   core reset alone in mid-traffic, with reads outstanding or ring writes in flight, a request
                       right after
-``test=reset_ring``   ring reset alone in mid-traffic or overlapping a core reset, a flit and a request right after
+``test=reset_ring``   ring reset alone in mid-traffic or overlapping a core reset, a flit and a request right after.
+                      From release 1.3 it opens from power-up with every register at one, ``rst_n`` released after
+                      4 ``clk`` cycles and ``ring_rst_n`` after 8 ``ring_clk`` cycles, and requests waiting from
+                      the start. Every run fails on a request accepted before the ring's power-up reset has ended
 ``test=flush``        flushes and base changes in mid-traffic, flushes during a metadata read, and a flush with a
                       later base write in one crossing during a compressed fill stream
 ``test=stalls``       H2 stalls (metadata miss, full queue, raw miss waiting for slots) followed by hits, and readies
