@@ -271,3 +271,46 @@ worked examples. The fixes below are for the next build of release 1.2; run r23 
        rests on a separation measured in func only.
      - Plan corrected, and the separation measured in every mode (r23).
      - ``scripts/timing_separation.py`` on each mode's table
+
+Release 1.3
+-----------
+
+Release 1.3 mends a fault of the configuration crossing at power-up that releases 1.0 and 1.1 carry, and the
+four-state reset check that did not show it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 33 31 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covering test or run
+   * - DR-29
+     - high
+     - Both resets from power-up, ``rst_n`` released after 4 ``clk`` cycles and ``ring_rst_n`` after 8 ``ring_clk``
+       cycles. Both synchronizers reset synchronously, so the ring runs on its power-up state until its third
+       ``ring_clk`` edge with ``ring_rst_n`` low, while the core's reset ends at 7 ns. The core synchronizes the
+       ring's power-up ``request``, loads the unreset ``snapshot_*`` and raises ``tex_req_ready`` at 10.5 ns, and a
+       request accepted then reads its metadata from the power-up ``META_BASE``.
+     - ``ring_rst_n`` passes through a two-flop synchronizer on ``clk`` (``u_ring.u_ring_released_sync``), and the
+       core captures nothing while it reads low (``eco/reset-order/rtl.patch``).
+     - ``test=reset_ring`` opens from power-up, and every run fails on a request accepted before the ring's reset
+       has ended. It fails on release 1.1 at 10.5 ns (r24).
+   * - DR-30
+     - high
+     - The four-state reset check ran on the RTL, where Icarus takes the ``else`` branch of ``if (capture)`` on an
+       unknown ``capture``, stopped checking the core's outputs two edges after the first core reset, and never
+       applied both resets at power-up.
+     - The check runs on a generic gate-level netlist with every enable and synchronous reset as a mux, checks every
+       control output from the end of each reset on, and applies both resets from power-up in each order.
+     - ``scripts/reset_xcheck.sh`` fails on releases 1.0 and 1.1 (``tex_req_ready`` unknown from 10 ns) and passes
+       on release 1.3 (r24).
+   * - DR-31
+     - low
+     - The power-up opening rests on Verilator's start of every register at one, and the bench turns assertions off
+       until the core reset has acted, since they fire on the power-up state before it. The four-state check's
+       netlist is generic, so it does not show how the kit's cells treat unknowns.
+     - Open. The chain simulation runs the final netlist with the kit's models, from known scan state only.
+     - None yet

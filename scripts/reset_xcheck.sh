@@ -3,19 +3,14 @@
 # Usage: [SOURCES=COPY] scripts/reset_xcheck.sh [--expect-fault]
 set -euo pipefail
 
-# Releases 1.0 and 1.1 carry the power-up crossing fault, so they are run with --expect-fault, or with
-# RESET_XCHECK_EXPECT=fault where make calls the script without options.
-expect="${RESET_XCHECK_EXPECT:-pass}"
+# Releases 1.0 and 1.1 carry the power-up crossing fault, so they are run with --expect-fault.
+expect=pass
 for argument in "$@"; do
     case "$argument" in
         --expect-fault) expect=fault ;;
         *) echo "reset_xcheck: unknown argument $argument"; exit 1 ;;
     esac
 done
-case "$expect" in
-    pass|fault) ;;
-    *) echo "reset_xcheck: RESET_XCHECK_EXPECT is '$expect', not pass or fault"; exit 1 ;;
-esac
 
 # SOURCES names a release's patched copy of the sources (scripts/eco_copy.py). The testbench and the models
 # always come from this tree.
