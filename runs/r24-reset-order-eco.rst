@@ -1,0 +1,67 @@
+r24: release 1.3, the reset-order ECO on release 1.1's final database
+=====================================================================
+
+Run r24 built release 1.3 as a functional ECO on release 1.1's final database and signed it off. Releases 1.0 and
+1.1 were first rebuilt from an empty build folder at commit 9cccc51 with ``make THREADS=14 eco-gds gds``.
+
+The fault
+---------
+
+Both reset synchronizers reset synchronously, so at power-up the ring domain runs on its power-up state until its
+third ``ring_clk`` edge with ``ring_rst_n`` low, while the core's reset can end after 7 ns. The core side of the
+crossing (``capture = request_seen && !acknowledge``) then acts on the ring's power-up ``request`` and loads the
+unreset ``snapshot_*`` registers, ``cfg_valid`` rises, and ``tex_req_ready`` follows it. The patch
+(``eco/reset-order/rtl.patch``) synchronizes the ``ring_rst_n`` pin into the core clock and holds the capture while
+it reads low::
+
+  zdec_sync #(.RESET_VALUE (1'b0)) u_ring_released_sync (.clk (clk), .reset (1'b0), .d (ring_rst_n),
+    .q (ring_released));
+  assign capture = request_seen && !acknowledge && ring_released;
+
+The bench
+---------
+
+``eco/reset-order/verification.patch`` opens ``test=reset_ring`` from power-up: every register starts at one
+(``+verilator+rand+reset+1``), ``ring_clk`` stays low for its first period, ``rst_n`` rises after 4 ``clk`` cycles
+and ``ring_rst_n`` after 8 ``ring_clk`` cycles, and six requests wait from the start, the first to tile 291, block 2
+(``tex_req_data`` 0x48E). Every run now fails on a request accepted before the ring's power-up reset has ended. The
+sign-off command's design check allows 12 runs, and release 1.1 already has 12, so the opening went into an existing
+run rather than a new one. On a copy with release 1.1's RTL and this bench::
+
+  power-up: ring_out_valid 1 tex_req_ready 1 smp_valid 1 mem_req_valid 1
+  ERROR at 10.5 ns, cycle 10: request 0 (tile 000123 block 2) accepted before the ring's power-up reset ended
+    model reads: 00000009 00000918 00000919 0000091a 0000091b 0000091c 0000091d 0000091e 0000091f
+    reads seen: 00000008 00000009 00000918 00000919 0000091a 0000091b 0000091c 0000091d 0000091e 0000091f ...
+  BENCH FAIL (10 errors, stopped)
+  FAIL  bench        19 of 20 items passed, 21 s
+
+The first metadata read goes to 0x00000008, which is the power-up ``META_BASE`` of 0xFFFFFFFF plus 9. Release 1.1
+recovers in part, because the ring's reset configuration and flush arrive inside the 512-cycle drain window, so the
+acceptance check gives the clear failure. On release 1.3 every run passes, with 100% of lines and branches, and the
+mutant draw passes (``make signoff-ci-1.3``, 26 of 30, the seven survivors of the plan's list). Removing
+``&& ring_released``, tying the synchronizer's input to 1, or feeding it ``rst_n`` in place of ``ring_rst_n`` each
+fails ``test=reset_ring`` at 10.5 ns. With the old bench the first of these survives.
+
+The four-state reset check
+--------------------------
+
+``scripts/reset_xcheck.sh`` now runs a generic gate-level netlist that Yosys synthesizes from each release's RTL,
+with every enable and synchronous reset as a mux, applies both resets from power-up in each order, and checks every
+control output from the end of each reset on. On releases 1.0 and 1.1 (``make reset-xcheck``,
+``make reset-xcheck-1.1``, run in its must-pass form once)::
+
+  [rst_n first] XCHECK ERROR tex_req_ready unknown at 10.00 ns (control)
+  [rst_n first] XCHECK ERROR mem_req_valid unknown at 519.00 ns (control)
+  [rst_n first] XCHECK ERROR mem_req_id unknown at 520.00 ns (control)
+  [rst_n first] first reset: core ends at 6.50 ns, ring takes effect at 25.37 ns and ends at 65.37 ns
+  [rst_n first] XCHECK FAIL
+  [ring_rst_n first] XCHECK PASS
+
+The same bench on release 1.1's RTL passes in both orders, since Icarus takes the ``else`` branch of
+``if (capture)`` on an unknown ``capture``. Release 1.3 passes in both orders (``make reset-xcheck-1.3``). The
+expected-fault form that CI runs on releases 1.0 and 1.1 fails on release 1.3, where the fault is absent.
+
+The ECO
+-------
+
+TBD
