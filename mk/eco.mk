@@ -139,9 +139,10 @@ $(eval $(call release_handoff,1.1,$(ECO_BUILD),$(ECO_HANDOFF),the ECO of eco/str
 eco-handoff: handoff-1.1
 
 # Sign-off of a later release: the sign-off command in both workloads, and our own checks on its final database.
-# No release adds a chain flop, so release 1.0's chains are theirs.
+# Releases 1.1 and 1.2 keep release 1.0's chains, and release 1.3 adds two flops to them.
 # $(1): release, $(2): build folder, $(3): configuration, $(4): prerequisites of the sign-off runs,
-# $(5): the rule of its patched sources, $(6): their folder, $(7): options of the four-state reset check
+# $(5): the rule of its patched sources, $(6): their folder, $(7): options of the four-state reset check,
+# $(8): its chain file
 define release_signoff
 $(1)_SIGNOFF_STEPS = signoff-$(1)-func signoff-$(1)-shift floorplan-final-$(1) slvt-check-$(1) shift-hold-$(1)-SS \
   shift-hold-$(1)-FF chain-sim-$(1) reset-xcheck-$(1)
@@ -164,7 +165,7 @@ chain-sim-$(1): $(2)/6_final.odb $(FLOW_BUILD)/3_stitch.odb
 	SCAN_DB=$(abspath $(2))/6_final.odb SCAN_NETLIST=$$(abspath $$($(1)_SIM_BUILD))/zdec.v \
 	  openroad -no_init -threads $$(THREADS) -exit scripts/scan_netlist.tcl > $$($(1)_SIM_BUILD)/netlist.log 2>&1 \
 	  || { tail -20 $$($(1)_SIM_BUILD)/netlist.log; exit 1; }
-	python3 scripts/chain_sim.py --netlist $$($(1)_SIM_BUILD)/zdec.v --chains $(FLOW_BUILD)/reports/chains.txt \
+	python3 scripts/chain_sim.py --netlist $$($(1)_SIM_BUILD)/zdec.v --chains $(8) \
 	  --work $$($(1)_SIM_BUILD) --seed $$(SCAN_SIM_SEED)
 
 reset-xcheck-$(1): $(5)
@@ -172,7 +173,7 @@ reset-xcheck-$(1): $(5)
 endef
 
 # Release 1.1 carries the power-up crossing fault, so its reset check passes only when it fails on that fault.
-$(eval $(call release_signoff,1.1,$(ECO_BUILD),signoff/zdec_1_1.toml,eco-gds,eco-copy,$(ECO_SRC),--expect-fault))
+$(eval $(call release_signoff,1.1,$(ECO_BUILD),signoff/zdec_1_1.toml,eco-gds,eco-copy,$(ECO_SRC),--expect-fault,$(FLOW_BUILD)/reports/chains.txt))
 ECO_SIGNOFF_STEPS = $(1.1_SIGNOFF_STEPS)
 
 # Layout picture of the ECO's final database

@@ -25,7 +25,8 @@ $(RESET_BUILD)/1_synth.odb: $(RESET_SRC)/design.json FORCE
 # ECO stages on release 1.1's final database
 # $(1): stage, $(2): script, $(3): prerequisites, $(4): further inputs
 RESET_OPENROAD = FLOW_BUILD=$(abspath $(RESET_BUILD)) FLOW_SDC=$(abspath $(FLOW_SDC)) FLOW_SCRIPTS=$(abspath flow/scripts) \
-  ECO_START=$(abspath $(ECO_BUILD))/6_final.odb $(FLOW_TIME) openroad -no_init -threads $(THREADS) -exit
+  ECO_START=$(abspath $(ECO_BUILD))/6_final.odb ECO_CHAINS=$(abspath $(FLOW_BUILD))/reports/chains.txt \
+  $(FLOW_TIME) openroad -no_init -threads $(THREADS) -exit
 
 define reset_stage
 $(RESET_BUILD)/$(1).stamp: FORCE
@@ -37,7 +38,8 @@ $(RESET_BUILD)/$(1).odb: $(RESET_BUILD)/$(1).stamp $(3)
 	@tail -1 $(RESET_BUILD)/logs/$(1).log
 endef
 
-$(eval $(call reset_stage,5_1_logic,$(RESET_ECO_DIR)/logic.tcl,$(RESET_BUILD)/1_synth.odb $(ECO_BUILD)/6_final.odb,$(ECO_SCRIPTS)))
+# The new flops join two chains, and the stage writes the chains with them in reports/chains.txt.
+$(eval $(call reset_stage,5_1_logic,$(RESET_ECO_DIR)/logic.tcl,$(RESET_BUILD)/1_synth.odb $(ECO_BUILD)/6_final.odb $(FLOW_BUILD)/3_stitch.odb,$(ECO_SCRIPTS)))
 
 # Setup at SS and hold at FF through the new cells at their placement, in every mode
 RESET_TIMING = $(foreach mode,$(ECO_MODES),$(RESET_BUILD)/reports/5_1_logic_$(mode).txt)
@@ -71,7 +73,7 @@ $(RESET_BUILD)/reports/6_final.png: $(FLOW_BUILD)/6_final_image.stamp $(RESET_BU
 	  || { tail -20 $(RESET_BUILD)/logs/6_final_image.log; exit 1; }
 
 $(eval $(call release_handoff,1.3,$(RESET_BUILD),$(BUILD)/handoff-1.3,the ECO of eco/reset-order on release 1.1))
-$(eval $(call release_signoff,1.3,$(RESET_BUILD),signoff/zdec_1_3.toml,reset-order-gds reset-order-copy,reset-order-copy,$(RESET_SRC)))
+$(eval $(call release_signoff,1.3,$(RESET_BUILD),signoff/zdec_1_3.toml,reset-order-gds reset-order-copy,reset-order-copy,$(RESET_SRC),,$(RESET_BUILD)/reports/chains.txt))
 
 .PHONY: reset-order-copy reset-order-synth reset-order-logic reset-order-timing reset-order-final reset-order-gds
 reset-order-copy: $(RESET_SRC)/design.json

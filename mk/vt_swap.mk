@@ -99,7 +99,7 @@ $(VT_BUILD)/reports/6_final.png: $(FLOW_BUILD)/6_final_image.stamp $(VT_BUILD)/6
 # Hand-off views and sign-off of release 1.2
 VT_HANDOFF = $(BUILD)/handoff-1.2
 $(eval $(call release_handoff,1.2,$(VT_BUILD),$(VT_HANDOFF),the threshold-voltage swap of eco/vt-swap on release 1.1))
-$(eval $(call release_signoff,1.2,$(VT_BUILD),signoff/zdec_1_2.toml,vt-gds,eco-copy,$(ECO_SRC),--expect-fault))
+$(eval $(call release_signoff,1.2,$(VT_BUILD),signoff/zdec_1_2.toml,vt-gds,eco-copy,$(ECO_SRC),--expect-fault,$(FLOW_BUILD)/reports/chains.txt))
 VT_SIGNOFF_STEPS = $(1.2_SIGNOFF_STEPS) leakage-ss-1.1 leakage-ss-1.2
 
 # Power at SS of releases 1.1 and 1.2, for the leakage of their standard cells. A run with --only ends

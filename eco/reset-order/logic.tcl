@@ -51,6 +51,8 @@ set flush [register {u_ring.cfg_flush$*}]
 set request_seen [register {u_ring.u_request_sync.q$*}]
 set ring_first [register {u_ring_reset_sync.first$*}]
 set clock_net [pin_net $request_seen CLK]
+set scan_enable_net [pin_net $request_seen SE]
+set flop_master [[$request_seen getMaster] getName]
 set acknowledge_n [pin_net $acknowledge QN]
 set request_seen_n [pin_net $request_seen QN]
 set reset_pin_net [pin_net $ring_first D]
@@ -137,16 +139,104 @@ proc new_cell { name master_name connections } {
   return $inst
 }
 
+# Scan hops for the two new flops
+# Each new flop joins a different chain of the shorter length, so the chains stay balanced, ahead of the group 3
+# flop nearest to the synchronized request. It takes that flop's scan input net, and that flop takes the new
+# flop's QN, so the hop keeps any hold buffers it had.
+set chain_file [open $::env(ECO_CHAINS)]
+set chains [dict create]
+foreach line [split [string trim [read $chain_file]] \n] {
+  if { [string match #* $line] } {
+    continue
+  }
+  if { ![regexp {^(\d+) (\d+) (\S+) ([0-3])$} $line -> chain position flop group] } {
+    error "unparsed line of $::env(ECO_CHAINS): $line"
+  }
+  dict lappend chains $chain [list $flop $group]
+}
+close $chain_file
+set flops_by_name [dict create]
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isSequential] } {
+    dict set flops_by_name [string map [list "\\" ""] [$inst getName]] $inst
+  }
+}
+set shortest [tcl::mathfunc::min {*}[lmap chain [dict keys $chains] { llength [dict get $chains $chain] }]]
+lassign [$request_seen getLocation] reference_x reference_y
+set hops {}
+foreach stage { 0 1 } {
+  set best {}
+  dict for { chain flops } $chains {
+    if { [llength $flops] != $shortest || [lsearch -exact -index 0 $hops $chain] >= 0 } {
+      continue
+    }
+    for { set position 1 } { $position < [llength $flops] } { incr position } {
+      lassign [lindex $flops $position] name group
+      if { $group != 3 || [lindex $flops $position-1 1] != 3 } {
+        continue
+      }
+      if { ![dict exists $flops_by_name $name] } {
+        error "chain flop $name is not in the database"
+      }
+      lassign [[dict get $flops_by_name $name] getLocation] x y
+      set distance [expr { abs($x - $reference_x) + abs($y - $reference_y) }]
+      if { $best eq {} || $distance < [lindex $best 3] } {
+        set best [list $chain $position $name $distance]
+      }
+    }
+  }
+  if { $best eq {} } {
+    error "no chain of $shortest flops has a hop inside group 3"
+  }
+  lappend hops $best
+}
+
 # Synchronizer of ring_rst_n on the core clock, as synthesis builds it: the first stage's QN is inverted into the
-# second stage, so both flops hold the RTL's values, and the second stage's QN is the inverted output.
+# second stage, so both flops hold the RTL's values, and the second stage's QN is the inverted output. Both are
+# scan flops on the hops above.
 set first_n [new_net]
 set first [new_net]
 set released_n [new_net]
 set released [new_net]
-new_cell [lindex $flop_names 0] DFFHQNx1_ASAP7_75t_L [list CLK $clock_net D $reset_pin_net QN $first_n]
+set next_flops {}
+set scan_nets {}
+foreach hop $hops {
+  set next [dict get $flops_by_name [lindex $hop 2]]
+  lappend next_flops $next
+  lappend scan_nets [pin_net $next SI]
+}
+new_cell [lindex $flop_names 0] $flop_master \
+  [list CLK $clock_net D $reset_pin_net SE $scan_enable_net SI [lindex $scan_nets 0] QN $first_n]
 new_cell eco_reset_g1 INVx1_ASAP7_75t_L [list A $first_n Y $first]
-new_cell [lindex $flop_names 1] DFFHQNx1_ASAP7_75t_L [list CLK $clock_net D $first QN $released_n]
+new_cell [lindex $flop_names 1] $flop_master \
+  [list CLK $clock_net D $first SE $scan_enable_net SI [lindex $scan_nets 1] QN $released_n]
 new_cell eco_reset_g2 INVx1_ASAP7_75t_L [list A $released_n Y $released]
+foreach next $next_flops output [list $first_n $released_n] {
+  [$next findITerm SI] disconnect
+  [$next findITerm SI] connect $output
+}
+
+# The chains with the new flops, for the chain simulation
+set inserted [dict create]
+foreach hop $hops name $flop_names {
+  dict set inserted [lindex $hop 0] [list [lindex $hop 1] $name]
+}
+set chain_file [open $reports_dir/chains.txt w]
+puts $chain_file "# chain position flop group (release 1.1's chains with the flops of eco/reset-order/logic.tcl)"
+foreach chain [lsort -integer [dict keys $chains]] {
+  set flops [dict get $chains $chain]
+  if { [dict exists $inserted $chain] } {
+    lassign [dict get $inserted $chain] position name
+    set flops [linsert $flops $position [list $name 3]]
+  }
+  set position 0
+  foreach flop $flops {
+    puts $chain_file "$chain $position [lindex $flop 0] [lindex $flop 1]"
+    incr position
+  }
+}
+close $chain_file
+puts "scan hops: [lmap hop $hops name $flop_names { format {%s in chain %d ahead of %s} $name [lindex $hop 0] [lindex $hop 2] }]"
 
 # Capture held while the ring is in reset
 set request_released [new_net]
@@ -188,7 +278,7 @@ for { set pass 0 } { $pass < 8 } { incr pass } {
     set count 0
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if { $net eq "NULL" || [$net isSpecial] || $net eq $clock_net } {
+      if { $net eq "NULL" || [$net isSpecial] || $net eq $clock_net || $net eq $scan_enable_net } {
         continue
       }
       foreach other [$net getITerms] {
@@ -289,7 +379,7 @@ foreach inst $added {
     }
   }
 }
-foreach net [list $acknowledge_next $flush_next $request_net] {
+foreach net [concat [list $acknowledge_next $flush_next $request_net] $scan_nets] {
   dict set changed [$net getName] $net
 }
 foreach net [dict values $changed] {

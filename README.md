@@ -8,30 +8,32 @@ with about 58,000 cells after synthesis and 14 SRAM macros.
 
 ![zdec from the final database of r19: the 14 SRAM macros (navy), the standard-cell rows between them (teal) and the M8 and M9 power straps as thin centre lines (orange and yellow)](runs/images/zdec_layout.png)
 
-The design is **signed off**, and **release 1.1** is declared (release note `doc/release-1.1.rst`; release 1.0 in
-`doc/release-1.0.rst`). Release 1.1 drops a memory return whose ID names a slot that is not outstanding, which
-release 1.0 wrote into the reorder buffer. It is a functional ECO on release 1.0's final database: the change is a
-patch in `eco/stray-return/`, and release 1.0's RTL, bench and flow scripts are unchanged, so `make` rebuilds both.
-Run r20 (`make signoff` at commit 9ddf975, record in `runs/r20-stray-return-eco.rst`) gave SIGNOFF PASS for release
-1.0's `zdec` and `zdec-shift` (29 checks each) and for release 1.1's `zdec-1.1` and `zdec-1.1-shift` (30 checks
-each, the frozen check against release 1.0's database among them), and every own check passed on both final
-databases. The ECO adds 134 cells and moves 7 loads, and moves, resizes or removes no cell of release 1.0. In
-release 1.1 setup is met in every mode and corner (worst +2.05 ps, func at SS, `mem_req_ready` into
-`u_reorder.mem_req_id[5]`), hold too (worst +0.31 ps, func at FF, `mem_req_ready` into `u_reorder.mem_req_addr[24]`),
-and so are data and clock pin slew, static IR drop (func 1.68% at 55.6 mW, an estimate), routing, DRC, LVS,
-shift-mode hold and the chain simulation on the final netlist. The release runs (`signoff run --release` on
-`signoff/zdec_1_1.toml`, both workloads, at commit 29630d7) gave SIGNOFF PASS too, 31 checks each, the record check
-among them.
+The design is **signed off**, and **release 1.3** is declared (release note `doc/release-1.3.rst`; releases 1.0 and
+1.1 in `doc/release-1.0.rst` and `doc/release-1.1.rst`). Release 1.3 takes no configuration from the ring before the
+ring's own reset has acted: the core holds its capture of the configuration while `ring_rst_n`, synchronized into
+`clk`, reads low. It is a functional ECO on release 1.1's final database, with the change as patches in
+`eco/reset-order/` on top of release 1.1's in `eco/stray-return/`, so `make` rebuilds every release. RESULTS_13
 
-**Release 1.2 is in progress and not declared.** It recovers leakage by swapping logic cells of release 1.1's
-final database to a higher threshold voltage (`eco/vt-swap/`, `make vt-gds`), with no cell or wire moved. The
-development build r23 (`runs/r23-vt-swap.rst`) swapped 57,355 of 72,917 cells (56,067 LVT to RVT, 808 and 560 SLVT
-to RVT and LVT, before 80 were undone for slew) and brought the standard cells' leakage at SS in the functional
-workload from 0.900 mW to 0.334 mW (37%, target at most half), with its guard passing in every mode. Its sign-off
-runs (`signoff/zdec_1_2.toml`, both workloads) gave SIGNOFF PASS with 30 checks each: power at TT 54.2 mW in func and
-13.7 mW in shift (estimates), setup +2.18 ps and hold +1.00 ps at worst. The release
-itself waits for the review's open findings (DR-20 to DR-28 in `doc/design_review.rst`) and for one `make signoff`
-from an empty build folder that rebuilds and signs off all three releases.
+**Releases 1.0 and 1.1 have a power-up fault.** With both resets applied at power-up and `rst_n` released first,
+their core can leave its reset while the ring domain still runs on its power-up state, capture the ring's power-up
+handshake and holding register as its configuration, and serve requests with bases that nobody wrote. The fault
+does not occur when `rst_n` is released only after `ring_rst_n` has been low for three `ring_clk` edges. The
+four-state reset check fails on both releases for it (`signoff/pending`). Release 1.1 drops a memory return whose
+ID names a slot that is not outstanding, which release 1.0 wrote into the reorder buffer. It is a functional ECO on
+release 1.0's final database (`eco/stray-return/`). Run r20 (`make signoff` at commit 9ddf975, record in
+`runs/r20-stray-return-eco.rst`) gave SIGNOFF PASS for both releases, and the release runs of release 1.1
+(`signoff run --release`, both workloads, at commit 29630d7) gave SIGNOFF PASS with 31 checks each. Run r24 rebuilt
+both from an empty build folder and did not run their sign-off again.
+
+**Release 1.2 is in progress and not declared.** It is built on release 1.1 and has its power-up fault. It recovers
+leakage by swapping logic cells of release 1.1's final database to a higher threshold voltage (`eco/vt-swap/`, `make
+vt-gds`), with no cell or wire moved. The development build r23 (`runs/r23-vt-swap.rst`) swapped 57,355 of 72,917 cells
+(56,067 LVT to RVT, 808 and 560 SLVT to RVT and LVT, before 80 were undone for slew) and brought the standard cells'
+leakage at SS in the functional workload from 0.900 mW to 0.334 mW (37%, target at most half), with its guard passing in
+every mode. Its sign-off runs (`signoff/zdec_1_2.toml`, both workloads) gave SIGNOFF PASS with 30 checks each: power at
+TT 54.2 mW in func and 13.7 mW in shift (estimates), setup +2.18 ps and hold +1.00 ps at worst. The release itself waits
+for the review's open findings (DR-20 to DR-28 in `doc/design_review.rst`) and for one `make signoff` from an empty
+build folder that rebuilds and signs off every release.
 
 Figures that rest on the SRAMs' typical-only views (paths at the macros, power and IR) are estimates.
 
