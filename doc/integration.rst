@@ -223,8 +223,8 @@ configuration and serve requests with bases that nobody wrote. The fault does no
 only after ``ring_rst_n`` has been low for three ``ring_clk`` edges.
 
 In the test modes the tester drives both resets into the same synchronizers, clocked by ``scan_clk0`` for ``rst_n``
-and ``scan_clk3`` for ``ring_rst_n``. The second synchronizer of ``ring_rst_n`` is clocked by ``scan_clk3`` there and
-is not on a chain.
+and ``scan_clk3`` for ``ring_rst_n``. Release 1.3's second synchronizer of ``ring_rst_n`` is clocked by
+``scan_clk3`` there, and its two flops are ordinary chain flops.
 
 
 Test modes
@@ -239,7 +239,8 @@ capture   1             0           ``scan_clk0`` to ``scan_clk3``, one group's 
 ========= ============= =========== ==================================================================================
 
 The 8,130 flops form 16 chains of 508 or 509 flops. Each chain enters at ``scan_in`` in group 3 and leaves at
-``scan_out`` from group 0, and it hops only from a group to a lower one.
+``scan_out`` from group 0, and it hops only from a group to a lower one. Release 1.3 adds its two synchronizer flops
+to chains 8 and 9 inside group 3, which gives 8,132 flops in chains of 508 or 509.
 
 In shift the four scan clocks are staggered by a quarter period, so that the four groups never switch together and
 the package sees a lower peak current. Group 0 shifts first and group 3 last, so a hop from group ``g+1`` to group

@@ -29,7 +29,7 @@ start = "build/zdec-1.1/6_final.odb"
 keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
 layers = ["V7", "M8", "V8", "M9"]
 except = ["u_ring.acknowledge", "u_ring.cfg_flush", "u_ring.capture"]
-reason = "The ECO adds the synchronizer of ring_rst_n on the core clock (two scan flops on the clock leaf of u_ring.u_request_sync) and six gates (eco_reset_g*, on eco_reset_n* nets). Two gates invert the flops' outputs, and four hold the capture NAND's request input, the acknowledge's next state and the flush register's next state while the synchronizer reads low. The new flops join chains 2 and 5 ahead of a group 3 flop each, whose scan input they drive. The check counts added cells itself, and the entries name the registers and the net whose logic or scan input changes."
+reason = "The ECO adds the synchronizer of ring_rst_n on the core clock (two scan flops on a leaf of the group 3 register tree) and six gates (eco_reset_g*, on eco_reset_n* nets). Two gates invert the flops' outputs, and four hold the capture NAND's request input, the acknowledge's next state and the flush register's next state while the synchronizer reads low. The new flops join chains 8 and 9 ahead of a group 3 flop each, whose scan input they drive. The check counts added cells itself, and the entries name the registers and the net whose logic or scan input changes."
 
 # The ECO's size: the two flops and six gates of eco/reset-order/logic.tcl. No cell of release 1.1 is moved,
 # resized or removed.

@@ -45,7 +45,7 @@ reason = "Each reset input enters a two-flop synchronizer in its own domain and 
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["capture", "shift"]
-reason = "The scan modes have no reset bypass. The tester drives both resets into the same synchronizers, whose flops are ordinary chain flops. Release 1.3's synchronizer of ring_rst_n on clk is clocked by scan_clk3 here and is on no chain."
+reason = "The scan modes have no reset bypass. The tester drives both resets into the same synchronizers, whose flops are ordinary chain flops. Release 1.3's synchronizer of ring_rst_n on clk is clocked by scan_clk3 here, and its flops are chain flops too."
 
 # Scan
 

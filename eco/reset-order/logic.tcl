@@ -140,9 +140,11 @@ proc new_cell { name master_name connections } {
 }
 
 # Scan hops for the two new flops
-# Each new flop joins a different chain of the shorter length, so the chains stay balanced, ahead of the group 3
-# flop nearest to the synchronized request. It takes that flop's scan input net, and that flop takes the new
-# flop's QN, so the hop keeps any hold buffers it had.
+# Each new flop joins a different chain of the shorter length, so the chains stay balanced, between two flops of
+# the group 3 register tree, nearest to the synchronized request. It takes the later flop's scan input net, and
+# that flop takes the new flop's QN, so the hop keeps any hold buffers it had. The new flop is clocked from the
+# earlier flop's leaf, so its own scan hop sees no skew. The ring tree's flops, also group 3 in the chain file, are
+# left out, since their clock differs from the group tree's by tens of ps at FF.
 set chain_file [open $::env(ECO_CHAINS)]
 set chains [dict create]
 foreach line [split [string trim [read $chain_file]] \n] {
@@ -161,6 +163,9 @@ foreach inst [$block getInsts] {
     dict set flops_by_name [string map [list "\\" ""] [$inst getName]] $inst
   }
 }
+proc on_group_tree { net } {
+  return [string match {*g_group_clock?3?.u_clock_mux*} [string map [list "\\" ""] [$net getName]]]
+}
 set shortest [tcl::mathfunc::min {*}[lmap chain [dict keys $chains] { llength [dict get $chains $chain] }]]
 lassign [$request_seen getLocation] reference_x reference_y
 set hops {}
@@ -172,16 +177,23 @@ foreach stage { 0 1 } {
     }
     for { set position 1 } { $position < [llength $flops] } { incr position } {
       lassign [lindex $flops $position] name group
+      set previous [lindex $flops $position-1 0]
       if { $group != 3 || [lindex $flops $position-1 1] != 3 } {
         continue
       }
-      if { ![dict exists $flops_by_name $name] } {
-        error "chain flop $name is not in the database"
+      foreach flop [list $name $previous] {
+        if { ![dict exists $flops_by_name $flop] } {
+          error "chain flop $flop is not in the database"
+        }
+      }
+      set previous_clock [pin_net [dict get $flops_by_name $previous] CLK]
+      if { ![on_group_tree $previous_clock] || ![on_group_tree [pin_net [dict get $flops_by_name $name] CLK]] } {
+        continue
       }
       lassign [[dict get $flops_by_name $name] getLocation] x y
       set distance [expr { abs($x - $reference_x) + abs($y - $reference_y) }]
       if { $best eq {} || $distance < [lindex $best 3] } {
-        set best [list $chain $position $name $distance]
+        set best [list $chain $position $name $distance $previous_clock]
       }
     }
   }
@@ -205,11 +217,12 @@ foreach hop $hops {
   lappend next_flops $next
   lappend scan_nets [pin_net $next SI]
 }
+set clock_nets [lmap hop $hops { lindex $hop 4 }]
 new_cell [lindex $flop_names 0] $flop_master \
-  [list CLK $clock_net D $reset_pin_net SE $scan_enable_net SI [lindex $scan_nets 0] QN $first_n]
+  [list CLK [lindex $clock_nets 0] D $reset_pin_net SE $scan_enable_net SI [lindex $scan_nets 0] QN $first_n]
 new_cell eco_reset_g1 INVx1_ASAP7_75t_L [list A $first_n Y $first]
 new_cell [lindex $flop_names 1] $flop_master \
-  [list CLK $clock_net D $first SE $scan_enable_net SI [lindex $scan_nets 1] QN $released_n]
+  [list CLK [lindex $clock_nets 1] D $first SE $scan_enable_net SI [lindex $scan_nets 1] QN $released_n]
 new_cell eco_reset_g2 INVx1_ASAP7_75t_L [list A $released_n Y $released]
 foreach next $next_flops output [list $first_n $released_n] {
   [$next findITerm SI] disconnect
@@ -236,7 +249,8 @@ foreach chain [lsort -integer [dict keys $chains]] {
   }
 }
 close $chain_file
-puts "scan hops: [lmap hop $hops name $flop_names { format {%s in chain %d ahead of %s} $name [lindex $hop 0] [lindex $hop 2] }]"
+puts "scan hops: [lmap hop $hops name $flop_names {
+  format {%s in chain %d ahead of %s on %s} $name [lindex $hop 0] [lindex $hop 2] [[lindex $hop 4] getName] }]"
 
 # Capture held while the ring is in reset
 set request_released [new_net]
@@ -278,7 +292,7 @@ for { set pass 0 } { $pass < 8 } { incr pass } {
     set count 0
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if { $net eq "NULL" || [$net isSpecial] || $net eq $clock_net || $net eq $scan_enable_net } {
+      if { $net eq "NULL" || [$net isSpecial] || [lsearch -exact $clock_nets $net] >= 0 || $net eq $scan_enable_net } {
         continue
       }
       foreach other [$net getITerms] {

@@ -55,6 +55,16 @@ if { [llength $outputs] != [llength $cells] } {
 # Every endpoint that the new cells reach is judged by its worst path, through them or not, since paths through
 # a reconvergent select are too many to enumerate one by one.
 set endpoints [get_fanout -from $outputs -endpoints_only -flat]
+
+# The new flops' own data and scan inputs too, since their chain hops start at older flops
+foreach cell $cells {
+  foreach pin { D SI } {
+    set found [get_pins -quiet $cell/$pin]
+    if { [llength $found] > 0 } {
+      lappend endpoints {*}$found
+    }
+  }
+}
 set report [open $reports_dir/5_1_logic_$mode.txt w]
 set failed 0
 foreach { check corner } { max SS min FF } {
