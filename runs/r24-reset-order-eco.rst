@@ -64,4 +64,26 @@ expected-fault form that CI runs on releases 1.0 and 1.1 fails on release 1.3, w
 The ECO
 -------
 
-TBD
+``make THREADS=12 reset-order-final reset-order-gds`` runs the ECO on a copy of release 1.1's final database
+(``eco/reset-order/logic.tcl``, then the timing check at placement, the route, fill and release 1.0's final stage).
+It took three builds.
+
+The first build added the two synchronizer flops as plain flops, as synthesis had them. The floorplan check on its
+final database failed::
+
+  FAIL  scan/flops             8130 scan flops, 2 other flops, 0 scan or test enables off scan_en
+
+The requirements ask for full scan, so the second build made them scan flops and put each into one of the chains
+of 508 flops, ahead of the group 3 flop nearest to the synchronized request. The shift-mode hold check then failed
+at SS and FF::
+
+  FAIL  SS scan_clk3->scan_clk3    worst -31.5 ps at u_ring.u_ring_released_sync.first$_DFF_P_/SI, 1 of 3156 endpoints failing, 1807 chain hops
+  FAIL  FF scan_clk3->scan_clk3    worst -40.0 ps at u_ring.u_ring_released_sync.first$_DFF_P_/SI, 2 of 3156 endpoints failing, 1807 chain hops
+
+The hop came from ``u_ring.ring_out_data[24]``, a flop of the ring tree, which the chain file counts as group 3 too,
+into a flop on the group 3 register tree. The ECO's own timing check had judged only the endpoints behind the new
+cells, not the new flops' scan inputs. The third build takes hops between two flops of the group 3 register tree,
+clocks each new flop from the earlier flop's leaf, and judges the new flops' data and scan inputs too. That check
+was not run on the second build's placement, so it has not been seen to fail.
+
+RESULTS_ECO
