@@ -28,8 +28,9 @@ built = "build/zdec/reports/zdec_bumps.toml"
 start = "build/zdec-1.1/6_final.odb"
 keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
 layers = ["V7", "M8", "V8", "M9"]
-except = ["u_ring.acknowledge", "u_ring.cfg_flush", "u_ring.capture"]
-reason = "The ECO adds the synchronizer of ring_rst_n on the core clock (two scan flops on a leaf of the group 3 register tree) and six gates (eco_reset_g*, on eco_reset_n* nets). Two gates invert the flops' outputs, and four hold the capture NAND's request input, the acknowledge's next state and the flush register's next state while the synchronizer reads low. The new flops join chains 8 and 9 ahead of a group 3 flop each, whose scan input they drive. The check counts added cells itself, and the entries name the registers and the net whose logic or scan input changes."
+except = ["u_ring.acknowledge", "u_ring.refresh", "u_ring.cfg_*", "u_ring.u_ring_released_sync.*",
+          "u_sample.u_output.smp_data[502]", "u_sample.u_output.smp_data[503]"]
+reason = "The ECO adds the synchronizer of ring_rst_n on the core clock (two scan flops on a leaf of the group 3 register tree, which the clock_tree item counts as added) and six gates (eco_reset_g*, on eco_reset_n* nets). Two gates invert the flops' outputs, and four hold the capture while the synchronizer reads low, which changes the logic of the acknowledge, the refresh request and every u_ring.cfg_* register (the data registers through the enable of their clock gate). The new flops join chains 8 and 9 ahead of u_sample.u_output.smp_data[502] and [503], whose scan inputs they drive."
 
 # The ECO's size: the two flops and six gates of eco/reset-order/logic.tcl. No cell of release 1.1 is moved,
 # resized or removed.

@@ -90,11 +90,12 @@ The project needs the installed `signoff` command (the sign-off tool; `signoff h
 | `make place` | synthesis through detailed placement, with the layout picture and the floorplan check |
 | `make final`, `make gds` | the clock tree, global route, the three stages after it (slow clock leaves, then hold at pins fed from data ports and between registers, then chain hops and ring crossings in shift), detailed route, the timing ECO, fill and final database, and the GDS |
 | `make eco` | the timing ECO on the routed database, three rounds in the chain to fill, each with repairs inside an incremental global route on extracted wires (`5_2_eco_place`, `5_2_eco2_place`, `5_2_eco3_place`) and then an incremental detailed route and a verdict (`5_2_eco`, `5_2_eco2`, `5_2_eco3`) that keeps the round only when no class got worse than in its input (a class that still holds 1 ps of slack does not count as worse), and a copy of its input otherwise; a round whose input has no miss keeps it as it is. Each round first drives again the slow clock nets of port registers with a narrow setup and hold window (`flow/scripts/eco_clock.tcl`) and gives a stronger drive to registers too weak for the paths that they launch (`flow/scripts/eco_launch.tcl`); the second and third, which read the previous round's extracted route, also delay the clock of registers that miss setup where their hold and the paths that they launch pay for it (`flow/scripts/eco_skew.tcl`) |
-| `make handoff` | GDS, LEF, Liberty at SS, TT and FF (one session a corner), netlist, SPEF and the mode SDC of release 1.0 in `build/handoff/`, and release 1.1's, named `zdec-1.1*`, in `build/handoff-1.1/` |
+| `make handoff` | GDS, LEF, Liberty at SS, TT and FF (one session a corner), netlist, SPEF and the mode SDC of release 1.0 in `build/handoff/`, and those of the later releases, named `zdec-1.1*`, `zdec-1.2*` and `zdec-1.3*`, in `build/handoff-1.1/` to `build/handoff-1.3/` |
 | `make eco-copy` | release 1.1's sources: a copy of `rtl/`, `tb/`, `model/`, `tests/` and `design.json` in `build/eco/stray-return/` with the patches of `eco/stray-return/` applied and the bench programs written again |
 | `make eco-final`, `make eco-gds` | release 1.1's ECO on release 1.0's final database, in `build/zdec-1.1/`: synthesis of the patched copy with release 1.0's settings, the cone of the reorder buffer's write enables from that netlist (`eco/stray-return/cone.py`) placed beside its loads with every other cell locked and given global routes (`logic.tcl`), setup and hold through the new cells at that placement in every mode (`timing.tcl`), the detailed route of the changed nets (`route.tcl`), fill, release 1.0's final stage and the GDS, and the nets whose wires differ from release 1.0's (`reports/rerouted.txt`) |
-| `make signoff` | everything above from a clean checkout, then `signoff` on both releases' configurations (`signoff/zdec.toml`, `signoff/zdec_1_1.toml`), each with both workloads, release 1.0's two runs side by side and then release 1.1's, and, beside them on two threads, our own checks on both final databases: the floorplan check, SLVT share, shift-mode hold by hop at SS and FF, the chain simulation on the final netlist and the four-state reset check |
+| `make signoff` | everything above from a clean checkout, then `signoff` on each release's configuration (`signoff/zdec.toml`, `signoff/zdec_1_1.toml`, `signoff/zdec_1_2.toml`, `signoff/zdec_1_3.toml`), each with both workloads, one release's two runs side by side at a time, and, beside them on two threads, our own checks on each final database: the floorplan check, SLVT share, shift-mode hold by hop at SS and FF, the chain simulation on the final netlist and the four-state reset check (its expected-fault form on releases 1.0 to 1.2); then the SS power runs and release 1.2's comparison with release 1.1. r24 did not run it whole (see `runs/r24-reset-order-eco.rst`) |
 | `make vt-final`, `make vt-gds` | release 1.2's swap on release 1.1's final database, in `build/zdec-1.2/`: the swap in func in batches by slack, then undone where capture and shift need it, checked in func again (`eco/vt-swap/swap.tcl`), the slew repair (`slew.tcl`), release 1.0's final stage, the guard in every mode against release 1.1's timing (`guard.tcl`), and the GDS with the RVT cells' layout (about 30 minutes on 4 threads in r23) |
+| `make reset-order-final`, `make reset-order-gds` | release 1.3's ECO on release 1.1's final database, in `build/zdec-1.3/`: the patched copy of the sources (`make reset-order-copy`, `build/eco/reset-order/`) synthesized with release 1.0's settings for the new flops' names, the synchronizer of `ring_rst_n` and the gates that hold the capture, as scan flops between two flops of the group 3 register tree (`eco/reset-order/logic.tcl`, which writes the chains with them in `reports/chains.txt`), setup and hold through the new cells at their placement in every mode (`timing.tcl`), release 1.1's route stage, fill, release 1.0's final stage and the GDS (about 25 minutes on 12 threads in r24) |
 | `make leakage-ss-1.1`, `make leakage-ss-1.2` | a `signoff` power run at SS of each release's final database (`signoff/zdec_power_ss.toml`), for the standard cells' leakage |
 | `make release-1.2-check` | release 1.2's targets against release 1.1 from both releases' `signoff` runs (`scripts/check_release.py`) |
 | `make shift-current` | the current profile of release 1.1 in shift (staggered and aligned), capture and a functional stretch, with the peak-bin drop, in `build/shift-current/` (about 22 minutes on 4 threads) |
@@ -155,7 +156,7 @@ These judge a stage before sign-off and check nothing themselves. Each stops wit
 | `constraints/` | the flow SDC and the func, capture and shift mode SDC |
 | `flow/` | ORFS synthesis settings and our own OpenROAD stages |
 | `scripts/` | the project's own checks |
-| `eco/` | release 1.1's change, as patches to the RTL and the bench and the ECO's own stages (`eco/stray-return/`) |
-| `signoff/` | the sign-off configurations of both releases, the locked limits and the open items (`signoff/pending`) |
+| `eco/` | the changes of the later releases, as patches to the RTL and the bench and the ECOs' own stages: release 1.1's (`eco/stray-return/`), release 1.2's swap (`eco/vt-swap/`) and release 1.3's (`eco/reset-order/`) |
+| `signoff/` | the sign-off configurations of every release, the locked limits and the open items (`signoff/pending`) |
 | `doc/` | specification, interface, integration notes, design review and model checking |
 | `runs/` | the run table, the sign-off figures (`runs/signoff.csv`, written by `signoff run --record` through `make signoff SIGNOFF_ARGS=--record`) and a record of each run that decided something |
