@@ -86,4 +86,53 @@ cells, not the new flops' scan inputs. The third build takes hops between two fl
 clocks each new flop from the earlier flop's leaf, and judges the new flops' data and scan inputs too. That check
 was not run on the second build's placement, so it has not been seen to fail.
 
-RESULTS_ECO
+The third build's ECO took about 25 minutes on 12 threads (stage logic 67 s, the timing check 70 to 86 s a mode,
+detailed route 16 minutes with a peak of 32 GB, fill and final stage 2.5 minutes). It added 8 cells, displaced 43
+fillers, and rerouted 17 nets (8 new, 9 changed by the ECO, 0 moved by the router), with no router marker or
+antenna violation. Its hops are chain 9 ahead of ``u_sample.u_output.smp_data[502]`` and chain 8 ahead of
+``u_sample.u_output.smp_data[503]``, both on ``clknet_leaf_28`` of the group 3 register tree. At placement::
+
+  capture  SS    max    11 endpoints, worst   276.03 ps, 0 failing
+  capture  FF    min    10 endpoints, worst    27.46 ps, 0 failing
+  func     SS    max    12 endpoints, worst   333.93 ps, 0 failing
+  func     FF    min    10 endpoints, worst    27.46 ps, 0 failing
+  shift    SS    max    11 endpoints, worst   266.53 ps, 0 failing
+  shift    FF    min    10 endpoints, worst    27.46 ps, 0 failing
+
+Sign-off
+--------
+
+``signoff run signoff/zdec_1_3.toml --record`` (through ``make signoff-1.3-func`` and ``signoff-1.3-shift``, at
+commit 7fa8931 with ``-j 8`` and ``-j 6``). The first shift run, with a frozen table that named only the acknowledge,
+the flush register and the capture net, failed its frozen check on the registers behind the capture's clock gate
+and on the added flops::
+
+  FAIL  frozen       9 of 12 items passed, 297 s
+        fail logic: 72 changes: u_ring.cfg_meta_base[0] (its logic differs from _100960_.GCLK on), ...
+        fail clock_tree: 2 changes: u_ring.u_ring_released_sync.first$_DFF_P_ (added), ...
+        fail listed: 1 frozen.except names that match no change: u_ring.capture
+
+With those listed, ``--only frozen`` then named the two flops whose scan input the new flops drive::
+
+  fail logic: 2 changes: u_sample.u_output.smp_data[502] (its cell or an input differs), ...
+
+Two runs side by side with ``-j 6`` each ran out of memory on the 48 GB machine (the kernel stopped the func run),
+so the final runs went one after the other, the second beside the hand-off views. The verdicts::
+
+  SIGNOFF PASS zdec-1.3: 30 passed; not applicable: antenna, levels, faults, record
+  SHIFT_VERDICT
+
+Our own checks on the final database (``make floorplan-final-1.3 slvt-check-1.3 shift-hold-1.3-SS shift-hold-1.3-FF
+chain-sim-1.3 reset-xcheck-1.3``, two threads each) all passed::
+
+  PASS  scan/flops             8132 scan flops, 0 other flops, 0 scan or test enables off scan_en
+  PASS  chains                 16 chains of 508 509 flops, 8132 of 8132 flops;
+  PASS  slvt                   1550 of 72925 cells SLVT, 2.13 % (limit 32 %); LVT 71375, RVT 0, other 0
+  PASS  SS scan_clk3->scan_clk3    worst 14.9 ps at u_ring.cfg_surface_base[11]$_DFFE_PP_/D, 0 of 3156 endpoints failing, 1807 chain hops
+  PASS  FF scan_clk3->scan_clk3    worst 4.8 ps at u_ring.meta_base[4]$_SDFFE_PN0P_/D, 0 of 3156 endpoints failing, 1807 chain hops
+  chain_sim: PASS
+  reset_xcheck: PASS (both power-up orders, logs in build/bench/reset_xcheck_reset-order)
+
+The figures against release 1.1 are in ``doc/release-1.3.rst``. The release bars (``--release``) were not run, and
+releases 1.0 and 1.1 were rebuilt but not signed off again in this run. CI (``.ci/run`` on a clean clone of
+7fa8931 with an empty HOME) passed its 9 steps in 26 minutes beside the sign-off runs.

@@ -22,3 +22,4 @@ r20,9ddf975,release 1.1: functional ECO on release 1.0's final database and sign
 r21,03d9802,analysis: shift current profile on release 1.1's final database at TT (make shift-current),,,,,,,,staggered shift peak 91.3 mA VDD and 144.8 mA VSS against 175.2 and 200.7 mA with aligned edges (0.52 and 0.72); capture 161.2 mA and functional 280.2 mA VDD with SRAM estimates; peak-bin drop 5.27% and 9.46% staggered against 10.88% and 12.39% aligned (static upper bound)
 r22,a162079,power at TT and SS of release 1.1's final database (before the threshold-voltage swap),,,,,,,,standard-cell leakage at SS 0.900 mW in func (0.784 LVT and 0.116 SLVT) and 0.829 mW in shift; TT 0.101 and 0.092 mW; macros' SS leakage 1.80 mW is a placeholder of their views and left out
 r23,a162079,release 1.2 development build: threshold-voltage swap on release 1.1's final database with slew repair; signoff on the first build,0.00239 (func SS; guard),,0.00122 (func FF; guard),,first build: signoff drc passed,,72917,57435 swaps on the first build and 57355 after the slew repair; first build's signoff FAIL on electrical (122 slew pins over 320 ps at SS) and record (no row); leakage at SS 0.334 mW against 0.900 (37%); guard passes in every mode; own checks pass; review findings DR-20 to DR-28 open
+r24,7fa8931,release 1.3: reset-order ECO on release 1.1's final database (8 cells added) and signoff in both workloads,0.00247 (func SS),,0.000215 (func FF),0,signoff drc passed,9240.3,72925,first build had plain synchronizer flops (floorplan check scan/flops failed); second hopped from a ring tree flop (shift hold -31.5 ps SS and -40.0 ps FF); third passes every own check; releases 1.0 and 1.1 rebuilt from an empty build folder

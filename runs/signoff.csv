@@ -124,6 +124,31 @@ zdec-1.2-shift,setup_slack_ns,0.002181
 zdec-1.2-shift,synth_cells,72917
 zdec-1.2-shift,timed_endpoints,66797
 zdec-1.2-shift,wire_length_um,704398
+zdec-1.3,bench_cold_fill_cycles_per_tile,55.58
+zdec-1.3,bench_compressed_fill_cycles_per_tile,2.01
+zdec-1.3,bench_cycles,11608
+zdec-1.3,bench_evaluators,16
+zdec-1.3,bench_hit_latency_cycles,8
+zdec-1.3,bench_hit_samples_per_kcycle,16000
+zdec-1.3,bench_raw_fill_cycles_per_tile,8.05
+zdec-1.3,bench_shift_end_ns,11698
+zdec-1.3,bench_shift_start_ns,1697
+zdec-1.3,bench_workload_end_ns,11609
+zdec-1.3,bench_workload_start_ns,939
+zdec-1.3,cell_area_um2,9240.28
+zdec-1.3,core_area_um2,44607.8
+zdec-1.3,die_area_um2,46489.7
+zdec-1.3,excepted_endpoints,30053
+zdec-1.3,exceptions,19
+zdec-1.3,hit_samples_per_evaluator_kcycle,1000
+zdec-1.3,hold_slack_ns,0.000215
+zdec-1.3,max_delays_ns,1
+zdec-1.3,period_ns,1
+zdec-1.3,power_mw,55.6179
+zdec-1.3,setup_slack_ns,0.00247
+zdec-1.3,synth_cells,57513
+zdec-1.3,timed_endpoints,66811
+zdec-1.3,wire_length_um,704858
 zdec-shift,bench_cold_fill_cycles_per_tile,55.58
 zdec-shift,bench_compressed_fill_cycles_per_tile,2.01
 zdec-shift,bench_cycles,6108

@@ -8,22 +8,29 @@ with about 58,000 cells after synthesis and 14 SRAM macros.
 
 ![zdec from the final database of r19: the 14 SRAM macros (navy), the standard-cell rows between them (teal) and the M8 and M9 power straps as thin centre lines (orange and yellow)](runs/images/zdec_layout.png)
 
-The design is **signed off**, and **release 1.3** is declared (release note `doc/release-1.3.rst`; releases 1.0 and
-1.1 in `doc/release-1.0.rst` and `doc/release-1.1.rst`). Release 1.3 takes no configuration from the ring before the
-ring's own reset has acted: the core holds its capture of the configuration while `ring_rst_n`, synchronized into
-`clk`, reads low. It is a functional ECO on release 1.1's final database, with the change as patches in
-`eco/reset-order/` on top of release 1.1's in `eco/stray-return/`, so `make` rebuilds every release. RESULTS_13
+The design is **signed off**, and **release 1.3** is declared (release note `doc/release-1.3.rst`; releases 1.0 and 1.1
+in `doc/release-1.0.rst` and `doc/release-1.1.rst`). Release 1.3 takes no configuration from the ring before the ring's
+own reset has acted: the core holds its capture of the configuration while `ring_rst_n`, synchronized into `clk`, reads
+low. It is a functional ECO on release 1.1's final database, with the change as patches in `eco/reset-order/` on top of
+release 1.1's in `eco/stray-return/`, so `make` rebuilds every release. Run r24 (record `runs/r24-reset-order-eco.rst`)
+built it and gave SIGNOFF PASS for `zdec-1.3` and `zdec-1.3-shift` (30 checks each, the frozen check against release
+1.1's database and equivalence with the patched RTL among them), and every own check passed on its final database. The
+ECO adds two scan flops and six gates and moves, resizes or removes no cell of release 1.1. Setup is met in every mode
+and corner (worst +2.47 ps, func at SS, `mem_req_ready` into `u_reorder.mem_req_id[5]`), hold too (worst +0.22 ps, func
+at FF, `mem_req_ready` into `u_reorder.mem_req_addr[24]`), and so are data and clock pin slew, static IR drop (func
+1.68% at 55.6 mW, an estimate), routing, DRC, LVS, shift-mode hold and the chain simulation on the final netlist. The
+release bars (`signoff run --release`) have not been run on it.
 
-**Releases 1.0 and 1.1 have a power-up fault.** With both resets applied at power-up and `rst_n` released first,
-their core can leave its reset while the ring domain still runs on its power-up state, capture the ring's power-up
-handshake and holding register as its configuration, and serve requests with bases that nobody wrote. The fault
-does not occur when `rst_n` is released only after `ring_rst_n` has been low for three `ring_clk` edges. The
-four-state reset check fails on both releases for it (`signoff/pending`). Release 1.1 drops a memory return whose
-ID names a slot that is not outstanding, which release 1.0 wrote into the reorder buffer. It is a functional ECO on
-release 1.0's final database (`eco/stray-return/`). Run r20 (`make signoff` at commit 9ddf975, record in
-`runs/r20-stray-return-eco.rst`) gave SIGNOFF PASS for both releases, and the release runs of release 1.1
-(`signoff run --release`, both workloads, at commit 29630d7) gave SIGNOFF PASS with 31 checks each. Run r24 rebuilt
-both from an empty build folder and did not run their sign-off again.
+**Releases 1.0 and 1.1 have a power-up fault.** With both resets applied at power-up and `rst_n` released first, their
+core can leave its reset while the ring domain still runs on its power-up state, capture the ring's power-up handshake
+and holding register as its configuration, and serve requests with bases that nobody wrote. The fault does not occur
+when `rst_n` is released only after `ring_rst_n` has been low for three `ring_clk` edges. The four-state reset check
+fails on both releases for it (`signoff/pending`). Release 1.1 drops a memory return whose ID names a slot that is not
+outstanding, which release 1.0 wrote into the reorder buffer. It is a functional ECO on release 1.0's final database
+(`eco/stray-return/`). Run r20 (`make signoff` at commit 9ddf975, record in `runs/r20-stray-return-eco.rst`) gave
+SIGNOFF PASS for both releases, and the release runs of release 1.1 (`signoff run --release`, both workloads, at commit
+29630d7) gave SIGNOFF PASS with 31 checks each. Run r24 rebuilt both from an empty build folder and did not run their
+sign-off again.
 
 **Release 1.2 is in progress and not declared.** It is built on release 1.1 and has its power-up fault. It recovers
 leakage by swapping logic cells of release 1.1's final database to a higher threshold voltage (`eco/vt-swap/`, `make
@@ -58,17 +65,17 @@ reason from a report, a review finding or a failing test.
 | Utilization at floorplan | 47% | 47.00% | r08 |
 | Outline | 3:2, long edges east and west | 172.10 x 259.20 um core (1.51) | r08 |
 | Placed setup at SS | within about 50 ps of 1.0 ns | met, worst slack +6.6 ps with ideal clocks | r08 |
-| SLVT share | at most 32% of cells | 2.13% (1,550 of 72,917 cells) on release 1.1's final database (2.11% on release 1.0's) | r20 |
+| SLVT share | at most 32% of cells | 2.13% (1,550 of 72,925 cells) on release 1.3's final database (1,550 of 72,917 on release 1.1's, 2.11% on release 1.0's) | r24, r20 |
 | Group clock trees in func | balanced | means within 12.1 ps at SS and 9.6 ps at FF on the final database | r14 |
 | Ring tree in the test modes | balanced to group 3 below the muxes | 283.4 against 288.7 ps at SS after global route | r09 |
-| Routing | global route without overflow, detailed route clean | no overflow; detailed route, the timing ECO rounds' and the release 1.1 ECO's routes clean (no marker, no antenna violation); sign-off DRC and LVS pass on both releases | r20 |
-| Setup in every mode, SS and FF, extracted | no violation | met in every mode at SS, TT and FF (release 1.1 worst +2.05 ps, release 1.0 +3.13 ps, func at SS, `mem_req_id[5]` from `mem_req_ready`); paths at the macros rest on their typical-only views (estimates) | r20 `signoff` |
-| Hold in every mode, SS and FF, extracted | no violation | met in every mode at SS, TT and FF (release 1.1 worst +0.31 ps, release 1.0 +0.36 ps, func at FF, `mem_req_addr[24]`; capture and shift +3.25 ps at FF) | r20 `signoff` |
-| Clock pin slew at TT | at most 60 ps | met, worst 46.0 ps in both releases | r20 `signoff` |
-| Static IR drop per rail | 2.4% at the workload's power | release 1.1: func 1.68% (worst rail) at 55.6 mW with one raw miss in 64 requests, shift 0.49% at 14.4 mW; release 1.0: func 1.43% at 50.6 mW (estimates) | r20 `signoff` |
-| Hold in shift at each group hop | no violation | met at SS and FF at every hop between groups and inside every group in both releases (worst +3.3 ps at FF, inside group 0; table in `doc/integration.rst`) | r20 `scripts/check_shift_hold.tcl` |
+| Routing | global route without overflow, detailed route clean | no overflow; detailed route, the timing ECO rounds' and the release 1.1 and 1.3 ECOs' routes clean (no marker, no antenna violation); sign-off DRC and LVS pass on releases 1.0, 1.1 and 1.3 | r24, r20 |
+| Setup in every mode, SS and FF, extracted | no violation | met in every mode at SS, TT and FF (release 1.3 worst +2.47 ps, release 1.1 +2.05 ps, release 1.0 +3.13 ps, func at SS, `mem_req_id[5]` from `mem_req_ready`); paths at the macros rest on their typical-only views (estimates) | r24, r20 `signoff` |
+| Hold in every mode, SS and FF, extracted | no violation | met in every mode at SS, TT and FF (release 1.3 worst +0.22 ps, release 1.1 +0.31 ps, release 1.0 +0.36 ps, func at FF, `mem_req_addr[24]`; capture and shift +3.25 ps at FF) | r24, r20 `signoff` |
+| Clock pin slew at TT | at most 60 ps | met, worst 46.0 ps in releases 1.0, 1.1 and 1.3 | r24, r20 `signoff` |
+| Static IR drop per rail | 2.4% at the workload's power | release 1.3: func 1.68% (worst rail) at 55.6 mW with one raw miss in 64 requests, shift SHIFT_IR_README; release 1.1: func 1.68% at 55.6 mW, shift 0.49% at 14.4 mW; release 1.0: func 1.43% at 50.6 mW (estimates) | r24, r20 `signoff` |
+| Hold in shift at each group hop | no violation | met at SS and FF at every hop between groups and inside every group in releases 1.0, 1.1 and 1.3 (worst +3.3 ps at FF, inside group 0; table in `doc/integration.rst`) | r24, r20 `scripts/check_shift_hold.tcl` |
 | Shift current profile | analysis, no limit | release 1.1 at TT: staggered shift peaks 91.3 mA on VDD and 144.8 mA on VSS against 175.2 and 200.7 mA with aligned edges; peak-bin drop 5.27% and 9.46% against 10.88% and 12.39% (static upper bound) | r21 `make shift-current` |
-| Chain simulation | passes on the final netlist | passes on both releases' final netlists (8,130 bits, no mismatch) | r20 |
+| Chain simulation | passes on the final netlist | passes on release 1.3's final netlist (8,132 bits) and on releases 1.0 and 1.1's (8,130 bits), no mismatch | r24, r20 |
 | Four-state reset simulation | no control output unknown after reset | fails on releases 1.0 and 1.1 after a power-up with `rst_n` released first (`tex_req_ready` unknown from 10 ns until the run stops on a stalled request at 2,040 ns, `mem_req_valid` and `mem_req_id` from 519 and 520 ns), passes with `ring_rst_n` released first; release 1.3 passes in both orders | CI |
 | Coverage | 90% of lines and branches | 100% of both (in CI) | CI |
 
