@@ -60,9 +60,9 @@ hold, capture and shift FF           +3.25 ps                         +3.25 ps
 data slew, SS (limit 320 ps)         311.3 ps, none over              311.3 ps, none over
 clock pin slew, TT (limit 60 ps)     46.0 ps                          46.0 ps
 power, func workload (TT)            55.61 mW                         55.62 mW
-power, shift workload (TT)           14.45 mW                         SHIFT_POWER
+power, shift workload (TT)           14.45 mW                         14.45 mW
 IR drop, func VDD and VSS            1.68% and 1.42%                  1.68% and 1.42%
-IR drop, shift VDD and VSS           0.49% and 0.46%                  SHIFT_IR
+IR drop, shift VDD and VSS           0.49% and 0.46%                  0.49% and 0.46%
 DRC, LVS                             pass, pass                       pass, pass
 placed cells, cell area              72,917, 9,239.1 um2              72,925, 9,240.3 um2
 scan flops, chains                   8,130 in 16 of 508 or 509        8,132 in 16 of 508 or 509
@@ -89,8 +89,8 @@ The hand-off views
 
 ``make handoff-1.3`` (part of ``make handoff``) builds release 1.3's views from the ECO's final database in
 ``build/handoff-1.3/``, named as release 1.0's with ``zdec-1.3`` in place of ``zdec`` (``zdec-1.3.gds``,
-``zdec-1.3.lef``, ``zdec-1.3_SS.lib`` and so on). Ports, pins, outline and the power straps are release 1.0's. The
-views were not built in r24.
+``zdec-1.3.lef``, ``zdec-1.3_SS.lib`` and so on). Ports, pins, outline and the power straps are release 1.0's. r24
+built them at commit e7530e5.
 
 Open items
 ----------

@@ -119,8 +119,8 @@ $(3)/constraints: $(wildcard constraints/*.sdc)
 $(3)/README: $$($(1)_HANDOFF_FILES)
 	printf '%s\n' \
 	  'ZDEC release $(1) hand-off views, built by make handoff from $(abspath $(2))/6_final.odb at commit $$(shell git describe --always --dirty).' \
-	  'Release $(1) is $(4). Ports, pins,' \
-	  'outline and clock trees are release 1.0'"'"'s, whose views are in $(abspath $(HANDOFF)). The files are named as' \
+	  'Release $(1) is $(4). Ports, pins and' \
+	  'outline are release 1.0'"'"'s, whose views are in $(abspath $(HANDOFF)). The files are named as' \
 	  'release 1.0'"'"'s with zdec-$(1) in place of zdec.' \
 	  '' \
 	  'Estimate. The 14 SRAM macros have typical-only Liberty views, which every corner reads, so the Liberty views' \

@@ -120,7 +120,7 @@ Two runs side by side with ``-j 6`` each ran out of memory on the 48 GB machine 
 so the final runs went one after the other, the second beside the hand-off views. The verdicts::
 
   SIGNOFF PASS zdec-1.3: 30 passed; not applicable: antenna, levels, faults, record
-  SHIFT_VERDICT
+  SIGNOFF PASS zdec-1.3-shift: 30 passed; not applicable: antenna, levels, faults, record
 
 Our own checks on the final database (``make floorplan-final-1.3 slvt-check-1.3 shift-hold-1.3-SS shift-hold-1.3-FF
 chain-sim-1.3 reset-xcheck-1.3``, two threads each) all passed::

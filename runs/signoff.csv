@@ -149,6 +149,31 @@ zdec-1.3,setup_slack_ns,0.00247
 zdec-1.3,synth_cells,57513
 zdec-1.3,timed_endpoints,66811
 zdec-1.3,wire_length_um,704858
+zdec-1.3-shift,bench_cold_fill_cycles_per_tile,55.58
+zdec-1.3-shift,bench_compressed_fill_cycles_per_tile,2.01
+zdec-1.3-shift,bench_cycles,11608
+zdec-1.3-shift,bench_evaluators,16
+zdec-1.3-shift,bench_hit_latency_cycles,8
+zdec-1.3-shift,bench_hit_samples_per_kcycle,16000
+zdec-1.3-shift,bench_raw_fill_cycles_per_tile,8.05
+zdec-1.3-shift,bench_shift_end_ns,11698
+zdec-1.3-shift,bench_shift_start_ns,1697
+zdec-1.3-shift,bench_workload_end_ns,11609
+zdec-1.3-shift,bench_workload_start_ns,939
+zdec-1.3-shift,cell_area_um2,9240.28
+zdec-1.3-shift,core_area_um2,44607.8
+zdec-1.3-shift,die_area_um2,46489.7
+zdec-1.3-shift,excepted_endpoints,30053
+zdec-1.3-shift,exceptions,19
+zdec-1.3-shift,hit_samples_per_evaluator_kcycle,1000
+zdec-1.3-shift,hold_slack_ns,0.000215
+zdec-1.3-shift,max_delays_ns,1
+zdec-1.3-shift,period_ns,1
+zdec-1.3-shift,power_mw,14.4497
+zdec-1.3-shift,setup_slack_ns,0.00247
+zdec-1.3-shift,synth_cells,57513
+zdec-1.3-shift,timed_endpoints,66811
+zdec-1.3-shift,wire_length_um,704858
 zdec-shift,bench_cold_fill_cycles_per_tile,55.58
 zdec-shift,bench_compressed_fill_cycles_per_tile,2.01
 zdec-shift,bench_cycles,6108

@@ -72,7 +72,7 @@ reason from a report, a review finding or a failing test.
 | Setup in every mode, SS and FF, extracted | no violation | met in every mode at SS, TT and FF (release 1.3 worst +2.47 ps, release 1.1 +2.05 ps, release 1.0 +3.13 ps, func at SS, `mem_req_id[5]` from `mem_req_ready`); paths at the macros rest on their typical-only views (estimates) | r24, r20 `signoff` |
 | Hold in every mode, SS and FF, extracted | no violation | met in every mode at SS, TT and FF (release 1.3 worst +0.22 ps, release 1.1 +0.31 ps, release 1.0 +0.36 ps, func at FF, `mem_req_addr[24]`; capture and shift +3.25 ps at FF) | r24, r20 `signoff` |
 | Clock pin slew at TT | at most 60 ps | met, worst 46.0 ps in releases 1.0, 1.1 and 1.3 | r24, r20 `signoff` |
-| Static IR drop per rail | 2.4% at the workload's power | release 1.3: func 1.68% (worst rail) at 55.6 mW with one raw miss in 64 requests, shift SHIFT_IR_README; release 1.1: func 1.68% at 55.6 mW, shift 0.49% at 14.4 mW; release 1.0: func 1.43% at 50.6 mW (estimates) | r24, r20 `signoff` |
+| Static IR drop per rail | 2.4% at the workload's power | release 1.3: func 1.68% (worst rail) at 55.6 mW with one raw miss in 64 requests, shift 0.49% at 14.4 mW; release 1.1: func 1.68% at 55.6 mW, shift 0.49% at 14.4 mW; release 1.0: func 1.43% at 50.6 mW (estimates) | r24, r20 `signoff` |
 | Hold in shift at each group hop | no violation | met at SS and FF at every hop between groups and inside every group in releases 1.0, 1.1 and 1.3 (worst +3.3 ps at FF, inside group 0; table in `doc/integration.rst`) | r24, r20 `scripts/check_shift_hold.tcl` |
 | Shift current profile | analysis, no limit | release 1.1 at TT: staggered shift peaks 91.3 mA on VDD and 144.8 mA on VSS against 175.2 and 200.7 mA with aligned edges; peak-bin drop 5.27% and 9.46% against 10.88% and 12.39% (static upper bound) | r21 `make shift-current` |
 | Chain simulation | passes on the final netlist | passes on release 1.3's final netlist (8,132 bits) and on releases 1.0 and 1.1's (8,130 bits), no mismatch | r24, r20 |
